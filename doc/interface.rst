@@ -189,19 +189,19 @@ The slave takes a transfer when hsel, hready and ``htrans[1]`` are 1 at an edge 
 
 Registers in the fabric domain answer with no wait state. Registers in the core domain are reached through a request and acknowledge handshake, and hreadyout stays low until the core has answered, which takes a few hclk cycles. Such a transfer ends with ERROR when the core is in reset, as seen from the hclk domain, at its start or at any time before it is answered.
 
-================  ======  ======  ==========  ======================================================
-Address           Name    Access  Domain      Contents
-================  ======  ======  ==========  ======================================================
-0x000             ID      RO      fabric      0x54524701
-0x004             CONTROL RW      core        bit 0 ENABLE; reads 1 while pending, sweeping or enabled
-0x008             STATUS  RO      core        bit 0 ENABLED, bit 1 IDLE, bit 2 SWEEPING, bit 3 PENDING
-0x00C             EVENTS  RO      core        events taken by the walker, dropped ones included
-0x010             DROPPED RO      core        events dropped for a feature number of 1024 or more
-0x014             FIRES   RO      core        fire handles sent
-0x018             CREDITS RO      core        bits 7:0 fire credits held
-0x020 to 0x02C    DATA0-3 RW      fabric      staging words of a table write, DATA0 holds bits 31:0
-0x030             TABLE   WO      core        starts a table write; reads 0
-================  ======  ======  ==========  ======================================================
+==============  ==========  ======  ======  ==============================================================
+Address         Name        Access  Domain  Contents
+==============  ==========  ======  ======  ==============================================================
+0x000           ID          RO      fabric  0x54524701
+0x004           CONTROL     RW      core    bit 0 ENABLE, which reads 1 while pending, sweeping or enabled
+0x008           STATUS      RO      core    bit 0 ENABLED, bit 1 IDLE, bit 2 SWEEPING, bit 3 PENDING
+0x00C           EVENTS      RO      core    events taken by the walker, dropped ones included
+0x010           DROPPED     RO      core    events dropped for a feature number of 1024 or more
+0x014           FIRES       RO      core    fire handles sent
+0x018           CREDITS     RO      core    bits 7:0 fire credits held
+0x020 to 0x02C  DATA0 to 3  RW      fabric  staging words of a table write, DATA0 holds bits 31:0
+0x030           TABLE       WO      core    starts a table write, reads 0
+==============  ==========  ======  ======  ==============================================================
 
 The counters are 32 bits wide, wrap, and are cleared by the core reset. DATA0 to DATA3 are cleared by the AHB-Lite reset. Unused bits read 0 and writes to them are ignored.
 
