@@ -207,14 +207,14 @@ The counters are 32 bits wide, wrap, and are cleared by the core reset. DATA0 to
 
 A write to TABLE writes one table entry from DATA0 to DATA3:
 
-=======  ======  ========================================================================
-Bits     Field   Meaning
-=======  ======  ========================================================================
-31:30    table   0 head, 1 dependency, 2 threshold, 3 tree
-29:28    cluster cluster of a dependency, threshold or tree write
-27:24    lane    lane of a threshold or tree write
-9:0      address feature (head), word (dependency), ``{rule, term[2:1]}`` (threshold), rule (tree)
-=======  ======  ========================================================================
+=======  ========  ========================================================================
+Bits     Field     Meaning
+=======  ========  ========================================================================
+31:30    table     0 head, 1 dependency, 2 threshold, 3 tree
+29:28    cluster   cluster of a dependency, threshold or tree write
+27:24    lane      lane of a threshold or tree write
+9:0      address   feature (head), word (dependency), ``{rule, term[2:1]}`` (threshold), rule (tree)
+=======  ========  ========================================================================
 
 The head entry is ``{DATA1, DATA0}``, the dependency and threshold words are ``{DATA3, DATA2, DATA1, DATA0}`` and the tree word is ``DATA0[27:0]``. Address bits above a table's size are ignored. A TABLE write ends with ERROR and writes nothing when the instrument is not disabled, when the block is not idle, when the core is in reset, or when the lane of a threshold or tree write is ``LANES`` or more. A table write that ended with OKAY has landed before any later enable takes effect.
 
