@@ -1,0 +1,63 @@
+# Bradawl-TRG top, functional mode
+
+# Core and fabric clocks
+create_clock -name clk -period 952 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
+
+# Propagate them once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Apply on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Hold scan shift off, because this mode times the functional paths only.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports {ev_credit fire_valid fire_data*}]
+set_load 10 [get_ports {hrdata* hreadyout hresp scan_out*}]
+
+# Count port delays from the mean register arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# Event link, west edge
+set events [get_ports {ev_valid ev_data*}]
+set_input_delay {*}$core -max 380 $events
+set_input_delay {*}$core -min 0 $events
+set_output_delay {*}$core -max 380 [get_ports ev_credit]
+set_output_delay {*}$core -min 0 [get_ports ev_credit]
+
+# Fire link, east edge
+set fires [get_ports {fire_valid fire_data*}]
+set_output_delay {*}$core -max 360 $fires
+set_output_delay {*}$core -min 0 $fires
+set_input_delay {*}$core -max 360 [get_ports fire_credit]
+set_input_delay {*}$core -min 0 [get_ports fire_credit]
+
+# AHB-Lite, south edge
+set requests [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set responses [get_ports {hrdata* hreadyout hresp}]
+set_input_delay {*}$fabric -max 1000 $requests
+set_input_delay {*}$fabric -min 0 $requests
+set_output_delay {*}$fabric -max 1000 $responses
+set_output_delay {*}$fabric -min 0 $responses
+
+# Scan chains 0 to 36 in the core domain
+set_input_delay {*}$core -max 380 [get_ports {scan_en scan_in[0:36]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0:36]}]
+set_output_delay {*}$core -max 380 [get_ports {scan_out[0:36]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0:36]}]
+
+# Scan chain 37 in the fabric domain
+set_input_delay {*}$fabric -max 380 [get_ports {scan_in[37]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[37]}]
+set_output_delay {*}$fabric -max 380 [get_ports {scan_out[37]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[37]}]

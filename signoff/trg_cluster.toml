@@ -1,0 +1,50 @@
+# Cluster partition, placed four times at the top
+
+include = "signoff/trg_cluster.limits.toml"
+design = "designs/trg_cluster.json"
+
+[files]
+synth = "build/trg_cluster/synth/synth.v"
+def = "build/trg_cluster/final/trg_cluster.def"
+gds = "build/trg_cluster/final/trg_cluster.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_cluster.shift.sdc"]
+
+# Port budgets of a partition, derived from the top's in doc/constraints.rst
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.622]
+output_ns = [0.0, 0.622]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"

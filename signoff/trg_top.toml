@@ -1,0 +1,50 @@
+# Bradawl-TRG top level, with the dispatch and the four clusters as hardened blocks
+
+include = "signoff/trg_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/trg_top/synth/synth.v"
+def = "build/trg_top/final.def"
+gds = "build/trg_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_top.shift.sdc"]
+
+# Hardened partitions
+[[macro]]
+name = "trg_dispatch"
+lef = "build/trg_dispatch/abstract/trg_dispatch.lef"
+gds = "build/trg_dispatch/final.gds"
+lib = { slow = "build/trg_dispatch/abstract/trg_dispatch_slow.lib", typical = "build/trg_dispatch/abstract/trg_dispatch.lib", fast = "build/trg_dispatch/abstract/trg_dispatch_fast.lib" }
+
+[[macro]]
+name = "trg_cluster"
+lef = "build/trg_cluster/abstract/trg_cluster.lef"
+gds = "build/trg_cluster/final.gds"
+lib = { slow = "build/trg_cluster/abstract/trg_cluster_slow.lib", typical = "build/trg_cluster/abstract/trg_cluster.lib", fast = "build/trg_cluster/abstract/trg_cluster_fast.lib" }
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
