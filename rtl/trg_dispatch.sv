@@ -34,7 +34,6 @@ module trg_dispatch
   input  logic [CLUSTERS-1:0] issue_credit
 );
 
-  logic reset;
   logic running;
 
   logic head_valid;
@@ -63,13 +62,9 @@ module trg_dispatch
 
   logic [CLUSTERS-1:0] issue_busy;
 
-  // Register the reset and the run flag at the partition edge
+  // Register the run flag at the partition edge
   always_ff @(posedge clk) begin
-    reset <= core_reset;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
+    if (core_reset) begin
       running <= 1'b0;
     end else begin
       running <= run;
@@ -79,7 +74,7 @@ module trg_dispatch
   // Ingress FIFO
   trg_ingress u_ingress (
     .clk(clk),
-    .core_reset(reset),
+    .core_reset(core_reset),
     .ev_valid(ev_valid),
     .ev_data(ev_data),
     .pop(pop),
@@ -90,7 +85,7 @@ module trg_dispatch
   // Head lookup and list walker
   trg_walker u_walker (
     .clk(clk),
-    .core_reset(reset),
+    .core_reset(core_reset),
     .run(running),
     .head_valid(head_valid),
     .head_event(head_event),
@@ -112,7 +107,7 @@ module trg_dispatch
   // Table writes and sweep
   trg_dispatch_command u_command (
     .clk(clk),
-    .core_reset(reset),
+    .core_reset(core_reset),
     .sweep_start(sweep_start),
     .table_valid(table_valid),
     .table_select(table_select),
@@ -139,7 +134,7 @@ module trg_dispatch
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_issue
     trg_dispatch_issue u_issue (
       .clk(clk),
-      .core_reset(reset),
+      .core_reset(core_reset),
       .request_valid(walk_valid[c] || command_valid[c]),
       .request_read(walk_valid[c]),
       .request_address(walk_address[c]),
@@ -162,7 +157,7 @@ module trg_dispatch
   // Idle from the walker to the issue registers; a command on the inputs
   // counts at once, so idle falls at the edge that follows it
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (core_reset) begin
       idle <= 1'b1;
     end else begin
       idle <= !(walker_busy || command_busy || issue_busy != '0 || table_valid || sweep_start);

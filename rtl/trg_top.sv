@@ -92,9 +92,7 @@ module trg_top
     .fabric_reset(fabric_reset)
   );
 
-  // Give the top's own logic the same one register stage that every
-  // partition puts on core_reset at its edge, so all levels leave reset at
-  // edge 16
+  // Stage the core reset once for every level, so all leave reset at edge 16
   always_ff @(posedge clk) begin
     reset <= core_reset;
   end
@@ -117,7 +115,7 @@ module trg_top
   // Dispatch
   trg_dispatch u_dispatch (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .scan_en(scan_en),
     .scan_in(scan_in[DISPATCH_SCAN_LSB +: SCAN_DISPATCH_CHAINS]),
     .scan_out(scan_out[DISPATCH_SCAN_LSB +: SCAN_DISPATCH_CHAINS]),
@@ -143,7 +141,7 @@ module trg_top
 
   trg_cluster u_cluster_0 (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CLUSTER_CHAINS*0 +: SCAN_CLUSTER_CHAINS]),
     .scan_out(scan_out[SCAN_CLUSTER_CHAINS*0 +: SCAN_CLUSTER_CHAINS]),
@@ -158,7 +156,7 @@ module trg_top
 
   trg_cluster u_cluster_1 (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CLUSTER_CHAINS*1 +: SCAN_CLUSTER_CHAINS]),
     .scan_out(scan_out[SCAN_CLUSTER_CHAINS*1 +: SCAN_CLUSTER_CHAINS]),
@@ -173,7 +171,7 @@ module trg_top
 
   trg_cluster u_cluster_2 (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CLUSTER_CHAINS*2 +: SCAN_CLUSTER_CHAINS]),
     .scan_out(scan_out[SCAN_CLUSTER_CHAINS*2 +: SCAN_CLUSTER_CHAINS]),
@@ -188,7 +186,7 @@ module trg_top
 
   trg_cluster u_cluster_3 (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CLUSTER_CHAINS*3 +: SCAN_CLUSTER_CHAINS]),
     .scan_out(scan_out[SCAN_CLUSTER_CHAINS*3 +: SCAN_CLUSTER_CHAINS]),
