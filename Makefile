@@ -1,0 +1,174 @@
+# Bradawl-TRG build
+
+TOOLS_DIR := tools
+include $(TOOLS_DIR)/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD := build
+LEVELS := trg_cluster trg_dispatch trg_top
+PARTITIONS := trg_cluster trg_dispatch
+STAGE := $(PYTHON) scripts/run_stage.py
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Threads: 8 for a level alone, 4 each when two run side by side
+THREADS ?= 8
+
+# Sources, package first
+RTL := rtl/trg_pkg.sv $(filter-out rtl/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Constraints by level; a run may name other files
+SDC_trg_cluster ?= constraints/trg_cluster.func.sdc
+SDC_trg_dispatch ?= constraints/trg_dispatch.func.sdc
+SDC_trg_top ?= constraints/trg_top.func.sdc
+
+# Slow corner libraries for synthesis, standard cells before macros
+VTS := LVT RVT SLVT
+SYNTH_LIBS := $(foreach vt,$(VTS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+# Flops without a scan twin and the scan flops themselves stay out of synthesis
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+BLACKBOXES_trg_top := trg_dispatch trg_cluster
+
+.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-bad-input check-tools clean
+all: place
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+# Synthesis of one level
+define synth_rules
+.PHONY: synth-$(1)
+synth-$(1):
+	@mkdir -p $(BUILD)/$(1)/synth
+	@$(STAGE) --stamp $(BUILD)/$(1)/synth.stamp \
+	  --inputs $(RTL) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SDC_$(1)) \
+	  --value "$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES_$(1))" --value "$$$$($(GATESYN) --version)" \
+	  --outputs $(BUILD)/$(1)/synth/synth.v -- \
+	  env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_FILES="$(RTL)" SYNTH_SDC=$(SDC_$(1)) \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	    SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_THREADS=$(THREADS) \
+	    bash -c '$(SYNTH_CMD) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }'
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Layout of one level in OpenROAD-flow-scripts; each stage keeps its database and a DEF under build/LEVEL
+ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+ORFS_RUN = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) NUM_CORES=$(THREADS) \
+  SDC_FILE=$(abspath $(SDC_$(1))) $(ORFS_EXTRA_$(1))
+FLOW_INPUTS = flow/common.mk flow/floorplan.mk flow/$(1)/config.mk $(wildcard flow/scripts/*.tcl) $(TOOLS_DIR)/tools.mk
+
+# The top reads the placed partitions' abstracts
+ABSTRACT_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
+ABSTRACT_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lib)
+ORFS_EXTRA_trg_top = ABSTRACT_DIR=$(abspath $(BUILD))
+LAYOUT_DEPS_trg_top = $(foreach level,$(PARTITIONS),abstract-$(level))
+LAYOUT_KEYS_trg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract.stamp)
+EXTRA_LIBS_trg_top = $(ABSTRACT_LIBS)
+CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS))
+LEFS_trg_cluster = $(SYNTH_LEFS)
+LEFS_trg_dispatch = $(SYNTH_LEFS)
+LEFS_trg_top = $(SYNTH_LEFS) $(ABSTRACT_LEFS)
+
+define layout_rules
+.PHONY: floorplan-$(1) place-$(1) abstract-$(1) image-$(1) flow-check-$(1) early-$(1)
+floorplan-$(1): synth-$(1) $(LAYOUT_DEPS_$(1))
+	@mkdir -p $(ORFS_RESULTS)
+	@$(STAGE) --stamp $(BUILD)/$(1)/floorplan.stamp \
+	  --inputs $(BUILD)/$(1)/synth.stamp $(SDC_$(1)) $(FLOW_INPUTS) $(LAYOUT_KEYS_$(1)) \
+	  --outputs $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def -- \
+	  bash -c 'cp $(BUILD)/$(1)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v && \
+	    cp $(SDC_$(1)) $(ORFS_RESULTS)/1_2_yosys.sdc && \
+	    { $(ORFS_RUN) do-1_synth do-floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }; } && \
+	    cp $(ORFS_RESULTS)/2_floorplan.odb $(BUILD)/$(1)/floorplan.odb && \
+	    IN_ODB=$(BUILD)/$(1)/floorplan.odb OUT_DEF=$(BUILD)/$(1)/floorplan.def $(LAYPNR_CMD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/floorplan_def.log 2>&1'
+
+place-$(1): floorplan-$(1)
+	@$(STAGE) --stamp $(BUILD)/$(1)/place.stamp \
+	  --inputs $(BUILD)/$(1)/floorplan.stamp $(FLOW_INPUTS) \
+	  --outputs $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def -- \
+	  bash -c '{ $(ORFS_RUN) do-place do-3_6_place_repair_timing > $(BUILD)/$(1)/place.log 2>&1 || { tail -30 $(BUILD)/$(1)/place.log; exit 1; }; } && \
+	    cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(BUILD)/$(1)/place.odb && \
+	    IN_ODB=$(BUILD)/$(1)/place.odb OUT_DEF=$(BUILD)/$(1)/place.def $(LAYPNR_CMD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/place_def.log 2>&1'
+	@$(MAKE) --no-print-directory image-$(1) flow-check-$(1)
+
+image-$(1):
+	@$(STAGE) --stamp $(BUILD)/$(1)/image.stamp --inputs $(BUILD)/$(1)/place.stamp flow/scripts/save_image.tcl \
+	  --outputs $(BUILD)/$(1)/place.png -- \
+	  bash -c 'DEF=$(BUILD)/$(1)/place.def IMAGE=$(BUILD)/$(1)/place.png LEFS="$(LEFS_$(1))" \
+	    $(OPENROAD_CMD) flow/scripts/save_image.tcl > $(BUILD)/$(1)/image.log 2>&1'
+
+flow-check-$(1):
+	@mkdir -p $(BUILD)/$(1)/check
+	LEVEL=$(1) ODB=$(BUILD)/$(1)/place.odb SDC=$(SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	  FIGURES=$(BUILD)/$(1)/check/figures.txt REPORT_DIR=$(BUILD)/$(1)/check \
+	  $(LAYPNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/flow_check.log 2>&1; \
+	  status=$$$$?; grep -E "^(pass|FAIL|note)" $(BUILD)/$(1)/check/flow_check.log; \
+	  if grep -E "WARNING STA-0(3|4)[0-9]+" $(BUILD)/$(1)/check/flow_check.log | grep -i "not found"; then \
+	    echo "FAIL  a constraint of $(SDC_$(1)) matches nothing"; exit 1; fi; exit $$$$status
+
+early-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+
+abstract-$(1): place-$(1)
+	@$(STAGE) --stamp $(BUILD)/$(1)/abstract.stamp --inputs $(BUILD)/$(1)/place.stamp \
+	  --outputs $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1).lib -- \
+	  bash -c '{ $(ORFS_RUN) ABSTRACT_SOURCE=3_place do-generate_abstract > $(BUILD)/$(1)/abstract.log 2>&1 || { tail -30 $(BUILD)/$(1)/abstract.log; exit 1; }; } && \
+	    mkdir -p $(BUILD)/$(1)/abstract && cp $(ORFS_RESULTS)/$(1).lef $(BUILD)/$(1)/abstract/$(1).lef && \
+	    cp $(ORFS_RESULTS)/$(1)_typ.lib $(BUILD)/$(1)/abstract/$(1).lib'
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# Picture of the placed top for the README
+doc/images/trg_top.png: place-trg_top
+	@mkdir -p doc/images
+	DEF=$(BUILD)/trg_top/place.def IMAGE=$@ LEFS="$(LEFS_trg_top)" RESOLUTION=1.0 \
+	  $(OPENROAD_CMD) flow/scripts/save_image.tcl > $(BUILD)/trg_top/doc_image.log 2>&1
+
+# Floorplan and scan targets of every placed level
+check-floorplan:
+	@status=0; for level in $(LEVELS); do \
+	  $(PYTHON) scripts/check_floorplan.py --level $$level --stage floorplan --lef $(CELL_LEFS) $(wildcard $(ABSTRACT_LEFS)) -- $(BUILD)/$$level/floorplan.def || status=1; \
+	  $(PYTHON) scripts/check_floorplan.py --level $$level --stage place --lef $(CELL_LEFS) $(wildcard $(ABSTRACT_LEFS)) -- $(BUILD)/$$level/place.def || status=1; \
+	done; exit $$status
+
+# The check must fail on an SRAM turned 90 degrees
+check-floorplan-bad-input:
+	@if $(PYTHON) scripts/check_floorplan.py --level trg_cluster --stage floorplan --lef $(CELL_LEFS) \
+	    -- tests/cases/check_floorplan/sram_r90.def > $(BUILD)/check_floorplan_bad_input.log 2>&1; then \
+	  echo "FAIL  check_floorplan.py passed an SRAM turned R90"; exit 1; fi
+	@grep -E "^FAIL  macro .* orientation W " $(BUILD)/check_floorplan_bad_input.log
+	@echo "pass  check_floorplan.py fails on an SRAM turned R90"
+
+# Tools on this machine
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(OPENROAD) $(POPPY) $(EQCHECK) $(SIGNOFF); do \
+	  test -x $$tool || { echo "missing $$tool"; exit 1; }; done
+	@test -f $(FLOW_HOME)/Makefile || { echo "missing OpenROAD-flow-scripts in $(FLOW_HOME)"; exit 1; }
+	@$(GATESYN) --version | head -1; $(LAYPNR) -version | tail -1; $(EQCHECK) --version | head -1
+
+# Continuous integration: every level at full size as far as the flow goes, partitions side by side
+ci-flow:
+	$(MAKE) --no-print-directory -j2 THREADS=4 place-trg_cluster place-trg_dispatch
+	$(MAKE) --no-print-directory THREADS=8 place-trg_top
+	$(MAKE) --no-print-directory check-floorplan
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,31 @@
+# Top level
+
+export DESIGN_NAME = trg_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Outline
+include $(FLOW_ROOT)/floorplan.mk
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+
+# The partitions by the abstracts of their placed databases
+export ABSTRACT_DIR ?= $(PROJECT_ROOT)/build
+export ADDITIONAL_LEFS += $(ABSTRACT_DIR)/trg_cluster/abstract/trg_cluster.lef \
+                          $(ABSTRACT_DIR)/trg_dispatch/abstract/trg_dispatch.lef
+export ADDITIONAL_LIBS += $(ABSTRACT_DIR)/trg_cluster/abstract/trg_cluster.lib \
+                          $(ABSTRACT_DIR)/trg_dispatch/abstract/trg_dispatch.lib
+
+# Routing M1 to M7, M7 vertical over the partitions; M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export IO_CONSTRAINTS = $(FLOW_ROOT)/scripts/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/scripts/top_macros.tcl
+export PDN_TCL = $(FLOW_ROOT)/scripts/pdn_top.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PLACE_DENSITY ?= 0.60
+
+# Scan: the top's own chains, three on clk and one on hclk
+export TRG_SCAN_CHAINS = clk:34-36 hclk:37

@@ -1,0 +1,131 @@
+# Flow checks of a placed level
+
+# Read the level as placed, with the slow corner and the level's own constraints
+set level $::env(LEVEL)
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*]] {
+  if { ![string match *SRAM* $lib] && ![string match *FAKE* $lib] } {
+    read_liberty $lib
+  }
+}
+foreach lib [concat [glob $platform/lib/NLDM/fakeram*.lib] $::env(EXTRA_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+puts "flow_check: reading $::env(SDC)"
+read_sdc $::env(SDC)
+puts "flow_check: constraints read"
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set failures 0
+set figures [open $::env(FIGURES) w]
+proc verdict { ok text } {
+  global failures
+  puts "[expr { $ok ? {pass } : {FAIL } }] $text"
+  if { !$ok } {
+    incr failures
+  }
+}
+
+# Check every endpoint is constrained
+check_setup -verbose -unconstrained_endpoints > $::env(REPORT_DIR)/unconstrained.rpt
+set lines [llength [regexp -all -inline {\n} [read [set handle [open $::env(REPORT_DIR)/unconstrained.rpt]]]]]
+close $handle
+verdict [expr { $lines == 0 }] "no unconstrained endpoint ($lines lines in unconstrained.rpt)"
+
+# Check macros: upright and legal
+set block [ord::get_db_block]
+set bad_macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [$inst getOrient] ni { R0 R180 MX MY } } {
+    lappend bad_macros "[$inst getName] [$inst getOrient]"
+  }
+}
+verdict [expr { [llength $bad_macros] == 0 }] "macros upright ([lrange $bad_macros 0 3])"
+
+# Check supplies: every cell's supply pins on a supply net, and each grid joined
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in { POWER GROUND } && [$iterm getNet] eq "NULL" } {
+      incr unconnected
+    }
+  }
+}
+verdict [expr { $unconnected == 0 }] "every supply pin is connected ($unconnected not)"
+foreach net { VDD VSS } {
+  verdict [expr { ![catch { check_power_grid -net $net -error_file $::env(REPORT_DIR)/grid_$net.rpt }] }] "grid of $net is joined"
+}
+
+# Check nets: every load has a driver
+set floating 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni { SIGNAL CLOCK } } {
+    continue
+  }
+  set drivers [llength [$net getBTerms]]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if { $loads > 0 && $drivers == 0 } {
+    incr floating
+  }
+}
+verdict [expr { $floating == 0 }] "every net with loads has a driver ($floating without)"
+puts "note  routing is not built at placement, so unrouted nets are judged from global routing on"
+
+# Check the threshold voltage mix: SLVT at most 35% of the standard cells
+set cells 0
+set slvt 0
+set area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master] } {
+    continue
+  }
+  incr cells
+  set area [expr { $area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu) }]
+  if { [string match *_ASAP7_75t_SL $master] } {
+    incr slvt
+  }
+}
+set share [expr { $cells ? 100.0 * $slvt / $cells : 0 }]
+verdict [expr { $share <= 35.0 }] "SLVT share [format %.1f $share]% of $cells cells (at most 35%)"
+
+# Check setup slack; a miss must stand in signoff/pending
+set wns [expr { [sta::worst_slack_cmd max] * 1e9 }]
+set tns [expr { [sta::total_negative_slack_cmd max] * 1e9 }]
+set whs [expr { [sta::worst_slack_cmd min] * 1e9 }]
+set listed 0
+if { [file exists signoff/pending] } {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] \n] {
+    if { [lindex $line 0] eq "flow-$level-setup" } {
+      set listed 1
+    }
+  }
+  close $handle
+}
+verdict [expr { $wns >= 0 || $listed }] "placed setup WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns[expr { $listed ? ", listed in signoff/pending" : "" }]"
+report_checks -path_delay max -group_path_count 20 -fields { fanout cap slew } > $::env(REPORT_DIR)/setup_paths.rpt
+
+puts $figures "level $level"
+puts $figures "cells $cells"
+puts $figures "slvt_pct [format %.1f $share]"
+puts $figures "wns_ns [format %.3f $wns]"
+puts $figures "tns_ns [format %.3f $tns]"
+puts $figures "hold_ns [format %.3f $whs]"
+puts $figures "cell_area_um2 [format %.0f $area]"
+close $figures
+
+puts "flow_check: $failures checks failed"
+if { $failures } {
+  exit 1
+}
