@@ -130,7 +130,8 @@ module trg_dispatch
 
   // Dependency SRAMs and issue registers, one set per cluster. The walker and
   // the command unit never request in the same cycle, because commands run
-  // only while the block is idle and the walker is stopped.
+  // only while the block is idle and the walker is stopped, so the fields are
+  // selected by the command unit's early busy flag.
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_issue
     trg_dispatch_issue u_issue (
       .clk(clk),
@@ -138,11 +139,11 @@ module trg_dispatch
       .request_valid(walk_valid[c] || command_valid[c]),
       .request_read(walk_valid[c]),
       .request_address(walk_address[c]),
-      .request_kind(walk_valid[c] ? KIND_EVENT : command_kind),
-      .request_last(walk_valid[c] && walk_last[c]),
-      .request_seq(walk_valid[c] ? walk_seq : command_seq),
-      .request_value(walk_valid[c] ? walk_value : command_value),
-      .request_data(walk_valid[c] ? '0 : command_data),
+      .request_kind(command_busy ? command_kind : KIND_EVENT),
+      .request_last(!command_busy && walk_last[c]),
+      .request_seq(command_busy ? command_seq : walk_seq),
+      .request_value(command_busy ? command_value : walk_value),
+      .request_data(command_busy ? command_data : '0),
       .table_write(dependency_write[c]),
       .table_address(write_address),
       .table_data(write_data),

@@ -71,7 +71,8 @@ module trg_dispatch_issue
     );
   end
 
-  // Stage the word alongside the SRAM read
+  // Stage the word alongside the SRAM read. The fields load at every edge
+  // to keep the late request_valid off their enables.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       stage_valid <= 1'b0;
@@ -81,16 +82,14 @@ module trg_dispatch_issue
   end
 
   always_ff @(posedge clk) begin
-    if (request_valid) begin
-      for (int b = 0; b < BANKS; b++) begin
-        stage_bank[b] <= request_read && request_address[9:8] == 2'(b);
-      end
-      stage_kind <= request_kind;
-      stage_last <= request_last;
-      stage_seq <= request_seq;
-      stage_value <= request_value;
-      stage_data <= request_data;
+    for (int b = 0; b < BANKS; b++) begin
+      stage_bank[b] <= request_read && request_address[9:8] == 2'(b);
     end
+    stage_kind <= request_kind;
+    stage_last <= request_last;
+    stage_seq <= request_seq;
+    stage_value <= request_value;
+    stage_data <= request_data;
   end
 
   // Select the bank that was read; a table word carries its data instead

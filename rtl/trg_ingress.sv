@@ -16,10 +16,12 @@ module trg_ingress
   output logic [EVENT_W-1:0] head_event
 );
 
-  // The head register holds one event, so the store behind it holds the rest
-  localparam int STORE_DEPTH = INGRESS_SLOTS - 1;
+  // The store keeps one slot more than it can ever hold (a valid head and at
+  // most 15 behind it), so the slot under the write pointer is always free
+  // and is written at every edge. The late ev_valid then only moves the
+  // pointer instead of enabling 64 flops.
   localparam int POINTER_W = 4;
-  localparam logic [POINTER_W-1:0] LAST_SLOT = POINTER_W'(STORE_DEPTH - 1);
+  localparam int STORE_DEPTH = 2 ** POINTER_W;
 
   logic [EVENT_W-1:0] entry [STORE_DEPTH];
   logic [POINTER_W-1:0] write_pointer;
@@ -29,12 +31,8 @@ module trg_ingress
   logic stored;
   logic refill;
 
-  // Write every event into the store so that the write does not wait for the
-  // walker; a bypassed event is read back out of it at the same edge
   always_ff @(posedge clk) begin
-    if (ev_valid) begin
-      entry[write_pointer] <= ev_data;
-    end
+    entry[write_pointer] <= ev_data;
   end
 
   assign head_free = !head_valid || pop;
@@ -44,11 +42,7 @@ module trg_ingress
   // Load the head from the store, or straight from the port when it is empty
   always_ff @(posedge clk) begin
     if (head_free) begin
-      if (stored) begin
-        head_event <= entry[read_pointer];
-      end else if (ev_valid) begin
-        head_event <= ev_data;
-      end
+      head_event <= stored ? entry[read_pointer] : ev_data;
     end
   end
 
@@ -63,10 +57,10 @@ module trg_ingress
         head_valid <= stored || ev_valid;
       end
       if (ev_valid) begin
-        write_pointer <= (write_pointer == LAST_SLOT) ? '0 : write_pointer + 1'b1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (refill) begin
-        read_pointer <= (read_pointer == LAST_SLOT) ? '0 : read_pointer + 1'b1;
+        read_pointer <= read_pointer + 1'b1;
       end
       if (ev_valid && !refill) begin
         count <= count + 1'b1;

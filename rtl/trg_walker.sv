@@ -39,14 +39,15 @@ module trg_walker
   logic reread;
 
   logic lookup_valid;
-  logic [DEP_ADDR_W-1:0] lookup_feature;
+  logic [7:0] lookup_address;
   logic [BANKS-1:0] lookup_bank;
   logic [VALUE_W-1:0] lookup_value;
   logic [SEQ_W-1:0] lookup_seq;
 
+  logic [BANKS-1:0] head_bank;
+  logic [BANKS-1:0] table_bank;
   logic [BANKS-1:0] bank_enable;
   logic [7:0] bank_address;
-  logic [DEP_ADDR_W-1:0] read_feature;
   logic [BANKS-1:0][HEAD_FIELD_W*CLUSTERS-1:0] bank_data;
   logic [HEAD_FIELD_W*CLUSTERS-1:0] head_entry;
 
@@ -54,31 +55,26 @@ module trg_walker
   logic [CLUSTERS-1:0][DEP_ADDR_W-1:0] walk_address;
   logic [CLUSTERS-1:0][HEAD_COUNT_W-1:0] walk_remaining;
   logic [CLUSTERS-1:0] walk_final;
+  logic [CLUSTERS-1:0] walk_next_active;
+  logic [CLUSTERS-1:0] walk_next_final;
+  logic [CLUSTERS-1:0] load_final;
   logic [VALUE_W-1:0] walk_value;
   logic [SEQ_W-1:0] walk_seq;
   logic walking;
+  logic walk_ending;
   logic stall;
   logic advance;
-  logic walk_last;
   logic walk_free;
   logic load;
 
   assign head_feature = head_event[EVENT_FEATURE_LSB +: FEATURE_W];
   assign head_in_range = head_feature[FEATURE_W-1:DEP_ADDR_W] == '0;
 
-  // Walk state
-  assign walking = walk_active != '0;
+  // Walk state; walking and walk_ending are kept in registers because they
+  // start the path to the head SRAM enables
   assign stall = (walk_active & ~credit_available) != '0;
   assign advance = walking && !stall;
-
-  always_comb begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      walk_final[c] = walk_remaining[c] == '0;
-    end
-  end
-
-  assign walk_last = (walk_active & ~walk_final) == '0;
-  assign walk_free = !walking || (advance && walk_last);
+  assign walk_free = !walking || (walk_ending && !stall);
 
   // The lookup register holds the event whose head entry is on the SRAM
   // output. When the walker is still busy the entry is read again at every
@@ -101,25 +97,29 @@ module trg_walker
 
   always_ff @(posedge clk) begin
     if (take) begin
-      lookup_feature <= head_feature[DEP_ADDR_W-1:0];
+      lookup_address <= head_feature[7:0];
       lookup_value <= head_event[EVENT_VALUE_LSB +: VALUE_W];
       lookup_seq <= head_event[EVENT_SEQ_LSB +: SEQ_W];
-      for (int b = 0; b < BANKS; b++) begin
-        lookup_bank[b] <= head_feature[9:8] == 2'(b);
-      end
+      lookup_bank <= head_bank;
     end
   end
 
-  // Head SRAMs, banked by feature[9:8]
-  assign read_feature = take ? head_feature[DEP_ADDR_W-1:0] : lookup_feature;
-  assign bank_address = table_write ? table_address[7:0] : read_feature[7:0];
+  // Head SRAMs, banked by feature[9:8]. Table writes come only while the
+  // lookup register is empty, so the late reread select goes last.
+  assign bank_address = reread ? lookup_address
+                      : table_write ? table_address[7:0]
+                      : head_feature[7:0];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_enable[b] = ((take || reread) && read_feature[9:8] == 2'(b))
-                       || (table_write && table_address[9:8] == 2'(b));
+      head_bank[b] = head_feature[9:8] == 2'(b);
+      table_bank[b] = table_address[9:8] == 2'(b);
     end
   end
+
+  assign bank_enable = ({BANKS{take}} & head_bank)
+                     | ({BANKS{reread}} & lookup_bank)
+                     | ({BANKS{table_write}} & table_bank);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_head
     trg_sram_256x64 u_sram (
@@ -141,13 +141,29 @@ module trg_walker
 
   // Walk the four shares in lockstep; a cluster that has sent its last word
   // gets no word until the longest share ends
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      walk_final[c] = walk_remaining[c] == '0;
+      walk_next_final[c] = walk_remaining[c] == HEAD_COUNT_W'(1);
+      load_final[c] = head_entry[HEAD_FIELD_W*c + HEAD_START_W +: HEAD_COUNT_W] == '0;
+    end
+  end
+
+  assign walk_next_active = walk_active & ~walk_final;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      walking <= 1'b0;
       walk_active <= '0;
+      walk_ending <= 1'b0;
     end else if (load) begin
+      walking <= 1'b1;
       walk_active <= '1;
+      walk_ending <= load_final == '1;
     end else if (advance) begin
-      walk_active <= walk_active & ~walk_final;
+      walking <= !walk_ending;
+      walk_active <= walk_next_active;
+      walk_ending <= (walk_next_active & ~walk_next_final) == '0;
     end
   end
 
