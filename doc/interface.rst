@@ -86,7 +86,7 @@ A core reset alone does the following:
 - the rule state keeps no meaning until the next enable clears it,
 - an AHB transfer to a core register that is waiting ends with ERROR.
 
-The block holds its core reset for at least 16 clk periods after rst_n is seen low, so that a short pulse on rst_n is always seen in the hclk domain as well.
+The block holds its core reset for at least 13 clk periods (12.4 ns) after rst_n is seen low, longer than four hclk periods, so that a short pulse on rst_n is always seen in the hclk domain as well.
 
 Event link
 ----------
@@ -221,7 +221,7 @@ The head entry is ``{DATA1, DATA0}``, the dependency and threshold words are ``{
 AHB-Lite reset
 --------------
 
-hresetn must stay low for at least two hclk periods. While it is low, hreadyout is high and hresp is 0. Edge 0 of hclk is the first rising edge at which hresetn is sampled high. A transfer whose address phase is at edge 0 or later is taken and served as above: the slave holds hreadyout low in its data phase until its own reset has ended, which takes at most three hclk periods.
+hresetn must stay low for at least two hclk periods. From the second rising hclk edge after it falls until it rises, hreadyout is high and hresp is 0. Edge 0 of hclk is the first rising edge at which hresetn is sampled high. A transfer whose address phase is at edge 0 or later is taken and served as above: the slave holds hreadyout low in its data phase until its own reset has ended, which takes at most three hclk periods.
 
 A reset of the AHB-Lite domain alone leaves event processing running and clears DATA0 to DATA3. A core register transfer that was in flight when hresetn fell is either carried out whole or not at all, and the next transfer after the reset is served normally.
 

@@ -83,7 +83,7 @@ The top holds the event and fire port registers next to their pins, the ev_credi
 Resets
 ------
 
-rst_n passes a two-stage synchronizer and a hold counter that keeps the core reset asserted for at least 16 cycles, so that a short pulse is always seen in the hclk domain (four hclk periods are 10 ns, 11 clk periods). The core reset then reaches every level through the same number of pipeline registers, and all levels leave reset at the same edge. Every register that needs a reset uses it synchronously, because the kit's scan flip-flops have no asynchronous reset. hresetn passes its own two-stage synchronizer. The AHB-Lite address phase is captured in registers that the fabric reset does not clear, so that a transfer started right after hresetn rises is served when the slave leaves reset.
+rst_n passes a two-stage synchronizer and a hold counter that keeps the core reset asserted for at least 13 cycles (12.4 ns), so that a short pulse is always seen in the hclk domain, where four periods take 10 ns. The core reset then reaches every level through the same number of pipeline registers, and all levels leave reset at the same edge. Every register that needs a reset uses it synchronously, because the kit's scan flip-flops have no asynchronous reset. hresetn passes its own two-stage synchronizer. The AHB-Lite address phase is captured in registers that the fabric reset does not clear, so that a transfer started right after hresetn rises is served when the slave leaves reset.
 
 Sizing
 ------
