@@ -42,3 +42,35 @@ set_input_delay {*}$fabric -max 2000 $inputs
 set_input_delay {*}$fabric -min 0 $inputs
 set_output_delay {*}$fabric -max 2000 $outputs
 set_output_delay {*}$fabric -min 0 $outputs
+
+# Synchronizer first stages and held words
+set core_release [get_pins {*u_core_reset*u_sync*stage1*/D}]
+set fabric_release [get_pins {*u_fabric_reset*u_sync*stage1*/D}]
+set request_first [get_pins {*u_request_sync*stage1*/D}]
+set core_first [get_pins {*u_acknowledge_sync*stage1*/D *u_core_reset_sync*stage1*/D}]
+set command_words [get_pins {*u_ahb_slave*command_*/CLK}]
+set response [get_pins {*u_control*response_*/CLK}]
+
+# Raw rst_n is asynchronous to clk, so bound it into its synchronizer and drop its hold check.
+set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n] -to $core_release
+set_false_path -hold -from [get_ports rst_n] -to $core_release
+
+# Raw hresetn is asynchronous to hclk, so bound it into its synchronizer and drop its hold check.
+set_max_delay 952 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_release
+set_false_path -hold -from [get_ports hresetn] -to $fabric_release
+
+# The request crosses from hclk into a clk synchronizer, so bound it to one core period and drop its hold check.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks hclk] -to $request_first
+set_false_path -hold -from [get_clocks hclk] -to $request_first
+
+# The command words are held from the request's rise and loaded two clk edges after it is synchronized, so one core period of delay leaves them settled. Their hold check is dropped because the clocks are asynchronous.
+set_max_delay 952 -ignore_clock_latency -from $command_words -to [get_clocks clk]
+set_false_path -hold -from $command_words -to [get_clocks clk]
+
+# The acknowledge and the core reset cross from clk into hclk synchronizers, so bound them to one core period and drop their hold check.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to $core_first
+set_false_path -hold -from [get_clocks clk] -to $core_first
+
+# The response is held from the acknowledge's rise and loaded two hclk edges after it is synchronized, so one core period of delay leaves it settled. Its hold check is dropped because the clocks are asynchronous.
+set_max_delay 952 -ignore_clock_latency -from $response -to [get_clocks hclk]
+set_false_path -hold -from $response -to [get_clocks hclk]

@@ -42,6 +42,45 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.sv"]
 
+# Resets and the AHB-Lite handshake between hclk and clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "raw resets from outside pins, each into a two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "scan_en selects the scan input of every flip-flop in shift, so the raw resets load no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_ahb_slave.request*"]
+reason = "four-phase request, a level held until the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_control.acknowledge*"]
+reason = "four-phase acknowledge, a level held until the synchronized request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reset*"]
+to = ["u_host.u_ahb_slave.u_core_reset_sync.stage1*"]
+reason = "the core reset seen in hclk, which ends every core-domain transfer with ERROR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_ahb_slave.command_*"]
+reason = "command words held from the request's rise and loaded in clk under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_control.response_*"]
+reason = "response held from the acknowledge's rise and loaded in hclk under the synchronized acknowledge"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

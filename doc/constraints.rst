@@ -1,0 +1,165 @@
+Timing constraints
+==================
+
+Bradawl-TRG is timed at three levels: the top (``trg_top``), the dispatch partition (``trg_dispatch``) and the cluster partition (``trg_cluster``), which the top places four times. Every level is timed in two modes, functional (``func``) and scan shift (``shift``), and every mode has an SDC file of its own in ``constraints/``. The sign-off configuration of a level, ``signoff/LEVEL.toml``, names both files, and the flow synthesizes and lays out each level with its functional file. Times in the SDC files are in ps and loads in fF, as in the ASAP7 libraries.
+
+============  =====================================  ======================================
+Level         Functional mode                        Scan shift
+============  =====================================  ======================================
+trg_top       ``constraints/trg_top.func.sdc``       ``constraints/trg_top.shift.sdc``
+trg_dispatch  ``constraints/trg_dispatch.func.sdc``  ``constraints/trg_dispatch.shift.sdc``
+trg_cluster   ``constraints/trg_cluster.func.sdc``   ``constraints/trg_cluster.shift.sdc``
+============  =====================================  ======================================
+
+Clocks
+------
+
+=====  =================  ============  =================  ================  ===========
+Clock  Functional period  Shift period  Setup uncertainty  Hold uncertainty  Levels
+=====  =================  ============  =================  ================  ===========
+clk    952 ps (1.05 GHz)  10 ns         30 ps              10 ps             every level
+hclk   2.5 ns (400 MHz)   10 ns         30 ps              10 ps             top only
+=====  =================  ============  =================  ================  ===========
+
+clk and hclk are asynchronous. The SDC puts them in no clock group and removes no setup check between them. Every path between the two domains belongs to the AHB-Lite handshake and is bounded by one of the exceptions below, so a path between the domains that the design does not intend shows up as a failing path instead of being hidden.
+
+In the functional mode scan_en is held at 0 by case analysis. In the shift mode it is held at 1 and both clocks run at 10 ns. The partitions see only clk.
+
+Arrangement of a file
+---------------------
+
+Every file follows the same order:
+
+1. clocks and their uncertainty,
+2. clock propagation once the tree is built,
+3. on-chip variation derates,
+4. case analysis on scan_en,
+5. drivers and loads,
+6. port delays, one group for each interface,
+7. the crossings between clk and hclk (top only).
+
+The derates are 5% early and late on every cell and net. The kit has only a typical Liberty view of the SRAMs (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_64x28``), so their cell delays are derated by 10% instead. Figures that rest on the SRAM arcs are estimates.
+
+Port delays count from the mean clock arrival at the level's registers. The files take it from ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, which gives the plain clock before the tree is built and adds a reference pin at the register nearest the mean once it is. You must therefore source the file again after clock tree synthesis and before timing repair:
+
+.. code-block:: tcl
+
+   set ::clock_tree_built 1
+   source constraints/trg_cluster.func.sdc
+
+The file then also propagates its clocks. Source it whole, because the helper refuses to replace an input delay that already has a reference pin.
+
+Ports of the top
+----------------
+
+These budgets are the specification's and stand locked in ``signoff/trg_top.limits.toml``. Every input, the clocks included, is driven by a ``BUFx4_ASAP7_75t_R``, and every minimum delay is 0 ps.
+
+==================================================  ==========  ===========  ============  =====
+Ports                                               Clock       Input delay  Output delay  Load
+==================================================  ==========  ===========  ============  =====
+ev_valid, ev_data, ev_credit                        clk         380 ps       380 ps        5 fF
+fire_valid, fire_data, fire_credit                  clk         360 ps       360 ps        5 fF
+hsel, haddr, htrans, hwrite, hsize, hwdata, hready  hclk        1.0 ns
+hrdata, hreadyout, hresp                            hclk                     1.0 ns        10 fF
+scan_en, scan_in[36:0], scan_out[36:0]              clk         380 ps       380 ps        10 fF
+scan_in[37], scan_out[37]                           hclk        380 ps       380 ps        10 fF
+every port but the clocks and resets, shift mode    own domain  2.0 ns       2.0 ns        10 fF
+==================================================  ==========  ===========  ============  =====
+
+Chains 0 to 36 are clocked by clk and chain 37 by hclk, so the scan stitching of the top must put the fabric domain's chain on bit 37. rst_n and hresetn have no port delay because they are asynchronous. They are bounded as crossings.
+
+Ports of the partitions
+-----------------------
+
+Every signal that crosses a level boundary leaves a register on one side and enters a register on the other (the plan, section Partition links). A partition's port budget is therefore the share of one clock period that the other side of the boundary and the top's wiring take, counted from the mean clock arrival. The top's clock tree brings every partition's mean arrival to that of the top's own registers, so a time at a pin means the same at every level.
+
+A boundary path has the period less the setup uncertainty. Each partition keeps an equal share ``S`` of it for its own side: on an output, the port register's clock-to-output, its offset from the mean and the wire to the pin, and on an input, the wire from the pin and the register's setup time. The top's wiring between two partition pins, the transport ``D``, gets the rest. The input delay is then the time after the mean edge at which data from the other side reach the pin, ``D + S``, and the output delay the time that the other side needs before the next edge, also ``D + S``.
+
+===============================================  =================  ====================
+Share                                            Functional mode    Shift mode
+===============================================  =================  ====================
+period less setup uncertainty                    952 - 30 = 922 ps  10000 - 30 = 9970 ps
+partition side S                                 300 ps             3970 ps
+top transport D = period less uncertainty - 2 S  322 ps             2030 ps
+port delay S + D, input and output               622 ps             6.0 ns
+minimum port delay                               0 ps               0 ps
+===============================================  =================  ====================
+
+In the functional mode, ``S`` is 300 ps and leaves ``D`` = 922 - 2 x 300 = 322 ps. The longest transport at the top carries the core reset and the idle flags between the reset logic under the dispatch and cluster 0 at the north, about 300 um, which fits in 322 ps with repeaters at the slow corner. The issue buses and the fire records cross one channel of about 10 um. Where one of the top's registers is the other side, the top gets the 622 ps for its clock-to-output and its wiring, and times the path itself with the partitions' Liberty views.
+
+Each side's register offset from the mean is part of its own timing with propagated clocks, so the budget needs no allowance for skew. For hold, both minimum delays are 0 ps. An output then keeps its data for at least the 10 ps of hold uncertainty after the mean edge, while an input assumes only that its data do not change before that edge, so every boundary keeps 10 ps to spare and the top's wiring only adds to it. A partition input that feeds a port register directly needs about 20 ps of hold delay inside the partition.
+
+The scan ports of a partition connect to the top's scan ports with no register between them. In the functional mode, the top's 380 ps and the partition's 622 ps leave 242 ps for the wire from the top's scan pin to the partition's pin, and the same on the way out. The top's scan pins must therefore lie within about 250 um of wire of the partitions' scan pins.
+
+In the shift mode, two equal budgets ``X`` on either side of a boundary compose only when ``2X`` is at least the period less the uncertainty plus the transport. The partitions take ``X`` = 6.0 ns, which leaves 3970 ps inside each partition and 2030 ps for the top's wiring, and accepts the top's 2.0 ns scan budget plus up to 4.0 ns of wire.
+
+The partitions' budgets stand as ``[[timing.port]]`` entries in ``signoff/trg_dispatch.toml`` and ``signoff/trg_cluster.toml``, so that sign-off holds the partitions' SDC to them. Every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output carries 10 fF, for the input of the top's first repeater and about 40 um of wire.
+
+Clock insertion delay
+---------------------
+
+The specification allows at most 640 ps of insertion delay from the clk pin to every register and SRAM at the slow corner, through the partitions, and at most 120 ps of skew. The plan, section Clock, divides it as follows.
+
+==============================================  ===========
+Part                                            Slow corner
+==============================================  ===========
+clk pin to a partition's clock pin              250 ps
+partition clock pin to its registers and SRAMs  330 ps
+margin for repair buffers and variation         60 ps
+limit, clk pin to any register or SRAM          640 ps
+skew over every register and SRAM               120 ps
+==============================================  ===========
+
+The top's own registers are balanced to the same 580 ps, so that every level has the same mean arrival and the partition budgets hold at the top. Of the 120 ps of skew, 40 ps are for the top, 60 ps are within a partition and 20 ps are margin. The SDC files set no clock latency. A partition is timed with its own tree from its clock pin, and the top with the partitions' Liberty views, which carry each partition's insertion delay.
+
+Exceptions
+----------
+
+The case analysis on scan_en is the only exception at the partitions. At the top, every crossing between clk and hclk is bounded with ``set_max_delay -ignore_clock_latency`` to one core period, 952 ps, and has its hold check removed with ``set_false_path -hold``. The same exceptions stand in both modes.
+
+The handshake makes that bound sufficient. The hclk side loads the command registers at the edge at which it raises the request. The clk side sees the request two edges after its first synchronizer stage catches it and loads the command at the next edge, so the command has at least two core periods from the request's arrival. The clk side loads the response at the edge at which it raises the acknowledge, and the hclk side takes it two hclk edges after its synchronizer catches the acknowledge. With every crossing bounded to one core period, each held word has settled for at least one core period when it is loaded.
+
+====================  ====================================  =======================================  ======
+Crossing              From                                  To                                       Bound
+====================  ====================================  =======================================  ======
+rst_n                 port rst_n                            ``u_core_reset.u_sync`` stage1 (clk)     952 ps
+hresetn               port hresetn                          ``u_fabric_reset.u_sync`` stage1 (hclk)  952 ps
+request               hclk                                  ``u_request_sync`` stage1 (clk)          952 ps
+command words         ``u_ahb_slave`` ``command_*`` (hclk)  clk                                      952 ps
+acknowledge           clk                                   ``u_acknowledge_sync`` stage1 (hclk)     952 ps
+core reset into hclk  clk (the top's ``reset`` register)    ``u_core_reset_sync`` stage1 (hclk)      952 ps
+response              ``u_control`` ``response_*`` (clk)    hclk                                     952 ps
+====================  ====================================  =======================================  ======
+
+The SDC finds each synchronizer by the name of its ``trg_sync`` instance and the ``stage1`` register inside it, and names the register's data pin (D). The exceptions therefore match the synthesized netlist and the flat layout alike, and leave the scan path into the same flip-flop timed. The held words are named by their source registers' clock pins, with the other domain's clock as the end. A crossing that the design adds later is timed between the two clocks as if they were related and fails, so you must add its exception here and its entry in the configuration.
+
+The configuration of the top lists the same crossings as ``[[crossing]]`` entries, from which sign-off checks the synchronizers' structure and the qualifiers of the held words.
+
+=============  ================================  =======================================================================
+Scheme         From                              Reason
+=============  ================================  =======================================================================
+reset (func)   rst_n, hresetn                    raw resets, each into a two-stage synchronizer of its own domain
+other (shift)  rst_n, hresetn                    scan_en selects every flip-flop's scan input, so no register loads them
+synchroniser   ``u_host.u_ahb_slave.request``    four-phase request
+synchroniser   ``u_host.u_control.acknowledge``  four-phase acknowledge
+synchroniser   the top's ``reset`` register      core reset seen in hclk
+qualified      ``u_host.u_ahb_slave.command_*``  loaded under the synchronized request
+qualified      ``u_host.u_control.response_*``   loaded under the synchronized acknowledge
+=============  ================================  =======================================================================
+
+The partitions have one clock and no crossing. Their core_reset input is synchronous, because the top synchronizes rst_n and registers the result.
+
+Scan
+----
+
+The scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement, so a synthesized netlist has the scan ports but no chains. ``[[inserted]]`` in each configuration holds scan_en at 0 for equivalence and lists the scan ports as added. The shift files time the chains at 10 ns. Their clock gates pass the clock in shift, because the test enable of every ``trg_clock_gate`` is scan_en.
+
+Partition views at the top
+--------------------------
+
+The top reads each partition as a hardened block with a Liberty view for the slow, typical and fast corners (``build/LEVEL/abstract/LEVEL_slow.lib``, ``LEVEL.lib`` and ``LEVEL_fast.lib``). Write each view in a session with only its own corner loaded, from the partition's functional SDC without its ``set_driving_cell`` line. A view written with a driving cell on the clock port counts that cell into every arc, and a view written with several corners loaded gets the slow clock-to-output at the fast corner, which hides hold misses at the top.
+
+Checking the constraints
+------------------------
+
+``signoff run signoff/LEVEL.toml --early NETLIST`` reads both modes at every corner with ideal clocks and checks the periods, derates, port budgets, drivers and loads, that every endpoint is constrained, that every exception has a reason and matches paths, and that nothing is a blanket. Each level passed it on its synthesized netlist. At the top the partitions were black boxes, so the paths into and out of them were not judged. Slack, clock latency, the reference pins and the crossings' structure are judged only by a whole run on the layout.
