@@ -216,7 +216,7 @@ Bits     Field     Meaning
 9:0      address   feature (head), word (dependency), ``{rule, term[2:1]}`` (threshold), rule (tree)
 =======  ========  ========================================================================
 
-The head entry is ``{DATA1, DATA0}``, the dependency and threshold words are ``{DATA3, DATA2, DATA1, DATA0}`` and the tree word is ``DATA0[27:0]``. Address bits above a table's size are ignored. A TABLE write ends with ERROR and writes nothing when the instrument is not disabled, when the block is not idle, when the core is in reset, or when the lane of a threshold or tree write is ``LANES`` or more. A table write that ended with OKAY has landed before any later enable takes effect.
+The head entry is ``{DATA1, DATA0}``, the dependency and threshold words are ``{DATA3, DATA2, DATA1, DATA0}`` and the tree word is ``DATA0[27:0]``. Address bits above a table's size are ignored. A TABLE write ends with ERROR and writes nothing when the instrument is not disabled, when the block is not idle, when the core is in reset, or when the lane of a threshold or tree write is ``LANES`` or more. A TABLE write ends with OKAY only once the entry has been written, so a later core reset cannot lose it. One that a core reset interrupts ends with ERROR, and the entry is then either written whole or left as it was.
 
 AHB-Lite reset
 --------------

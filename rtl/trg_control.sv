@@ -54,6 +54,8 @@ module trg_control
   logic armed;
   logic busy;
   logic capture;
+  logic table_waiting;
+  logic answer;
 
   logic held_write;
   logic [3:0] held_register;
@@ -94,7 +96,11 @@ module trg_control
   // Run the four-phase handshake
   // After a core reset the request is obeyed only once it has been seen low,
   // so a request that was already served before the reset is not served again.
-  assign capture = armed && request_seen && !acknowledge && !busy;
+  assign capture = armed && request_seen && !acknowledge && !busy && !table_waiting;
+
+  // Answer a table write only once it has landed, so that a core reset after
+  // an OKAY cannot lose it.
+  assign answer = (busy && !table_now) || (table_waiting && idle_trusted);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -106,7 +112,7 @@ module trg_control
         armed <= 1'b1;
       end
       busy <= capture;
-      if (busy) begin
+      if (answer) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
@@ -196,6 +202,17 @@ module trg_control
       sweeping <= 1'b0;
       run <= !stop_after_sweep;
       stop_after_sweep <= 1'b0;
+    end
+  end
+
+  // Wait for a table write to land
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      table_waiting <= 1'b0;
+    end else if (table_now) begin
+      table_waiting <= 1'b1;
+    end else if (idle_trusted) begin
+      table_waiting <= 1'b0;
     end
   end
 
