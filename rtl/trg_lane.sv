@@ -228,6 +228,8 @@ module trg_lane
   trg_rule_state u_rule_state (
     .clk(clk),
     .scan_en(scan_en),
+    .next_rule(rule_9),
+    .rule(index_10),
     .select(select_10),
     .evaluate(evaluate_10),
     .held(held_10),
