@@ -73,7 +73,11 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 ORFS_RUN = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) NUM_CORES=$(THREADS) \
   SDC_FILE=$(abspath $(SDC_$(1))) $(ORFS_EXTRA_$(1))
-FLOW_INPUTS = flow/common.mk flow/floorplan.mk flow/$(1)/config.mk $(wildcard flow/scripts/*.tcl) $(TOOLS_DIR)/tools.mk
+FLOW_INPUTS = flow/common.mk flow/floorplan.mk flow/$(1)/config.mk $(COMMON_SCRIPTS) $(LEVEL_SCRIPTS_$(1)) $(TOOLS_DIR)/tools.mk
+COMMON_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl dont_use.tcl write_def.tcl)
+LEVEL_SCRIPTS_trg_cluster := $(addprefix flow/scripts/,cluster_macros.tcl cluster_pins.tcl pdn_partition.tcl)
+LEVEL_SCRIPTS_trg_dispatch := $(addprefix flow/scripts/,dispatch_macros.tcl dispatch_pins.tcl pdn_partition.tcl)
+LEVEL_SCRIPTS_trg_top := $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl pdn_top.tcl)
 
 # The top reads the placed partitions' abstracts
 ABSTRACT_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
@@ -110,7 +114,7 @@ place-$(1): floorplan-$(1)
 	@$(MAKE) --no-print-directory image-$(1) flow-check-$(1)
 
 image-$(1):
-	@$(STAGE) --stamp $(BUILD)/$(1)/image.stamp --inputs $(BUILD)/$(1)/place.stamp flow/scripts/save_image.tcl \
+	@$(STAGE) --stamp $(BUILD)/$(1)/image.stamp --inputs $(BUILD)/$(1)/place.stamp flow/scripts/save_image.tcl flow/scripts/layout_view.tcl \
 	  --outputs $(BUILD)/$(1)/place.png -- \
 	  bash -c 'DEF=$(BUILD)/$(1)/place.def IMAGE=$(BUILD)/$(1)/place.png LEFS="$(LEFS_$(1))" \
 	    $(OPENROAD_CMD) flow/scripts/save_image.tcl > $(BUILD)/$(1)/image.log 2>&1'

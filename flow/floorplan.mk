@@ -1,15 +1,15 @@
 # Outlines of every level, derived in doc/floorplan.rst
 
 # Partitions: x on the 0.054 um site grid, y on the 0.27 um row grid
-export CLUSTER_WIDTH ?= 200.88
-export CLUSTER_HEIGHT ?= 199.80
-export DISPATCH_WIDTH ?= 110.16
+export CLUSTER_WIDTH ?= 194.40
+export CLUSTER_HEIGHT ?= 165.24
+export DISPATCH_WIDTH ?= 133.164
 
 # Regions and channels of the top
 export WEST_STRIP = 10.80
 export CHANNEL = 11.88
 export EAST_STRIP = 15.12
-export AHB_HEIGHT = 24.84
+export AHB_HEIGHT = 10.80
 
 # Derived sizes
 calc = $(shell echo "scale=3; $(1)" | bc)

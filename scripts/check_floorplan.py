@@ -252,7 +252,8 @@ def main():
             report.check(pin["layer"] == supply_layer, f"supply pin {name} on {pin['layer']} ({supply_layer} wanted)")
             continue
         if pin["x"] is None:
-            misplaced.append(f"{name} unplaced")
+            if options.stage == "place":
+                misplaced.append(f"{name} unplaced")
             continue
         side = next(edge for pattern, edge in PIN_SIDES[options.level] if fnmatch.fnmatchcase(name, pattern))
         at = {"left": abs(pin["x"] - die[0]) < 0.5, "right": abs(pin["x"] - die[2]) < 0.5,

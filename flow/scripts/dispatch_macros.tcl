@@ -1,9 +1,9 @@
 # Dispatch macro placement
 
-# The dependency SRAMs stand upright in four columns, one for each cluster's four banks, with the
-# cluster's head SRAM in the middle of the column, level with the event pins. Columns 0 and 2 face their
-# pins west, columns 1 and 3 east, so the west strip, the middle channel and the east strip each take the
-# pins of the columns beside them.
+# The SRAMs stand upright in columns against the north edge: the head SRAMs first, at the top of the
+# west column, then the dependency SRAMs by cluster and bank. Columns stand back to back in pairs, so every
+# pin edge faces a channel: the west strip, the channels between pairs, or the east strip. The band under
+# the columns takes the ingress, the walker and the table writes from the AHB region below.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -37,39 +37,58 @@ if { [llength $clusters] != 4 || [llength $head_banks] != 4 } {
   utl::error FLW 931 "dispatch_macros: expected four clusters and four head banks, found {$clusters} and {$head_banks}"
 }
 
-set some_bank [dict get $banks [lindex $clusters 0] 0]
-set sram_width [expr { [[$some_bank getMaster] getWidth] / double($dbu) }]
-set sram_height [expr { [[$some_bank getMaster] getHeight] / double($dbu) }]
-set head_master [[dict get $heads [lindex $head_banks 0]] getMaster]
-set head_height [expr { [$head_master getHeight] / double($dbu) }]
-set gap 1.08
-set column_height [expr { 4 * $sram_height + $head_height + 4 * $gap }]
-if { $column_height > $core_ury - $core_lly } {
-  utl::error FLW 932 "dispatch_macros: a column needs [format %.2f $column_height] um, the core is [format %.2f [expr { $core_ury - $core_lly }]] um high"
+# Stack the SRAMs top down, starting a new column where the next one would leave the core
+set sram_width [expr { [[[dict get $banks [lindex $clusters 0] 0] getMaster] getWidth] / double($dbu) }]
+set order {}
+foreach bank $head_banks {
+  lappend order [dict get $heads $bank]
 }
-
-# Space the columns: a channel west of column 0, one between columns 1 and 2, one east of column 3
-set channel [expr { ($core_urx - $core_llx - 4 * $sram_width) / 3.0 }]
-set column_x {}
-foreach offset [list [expr { $channel }] [expr { $channel + $sram_width }] \
-                     [expr { 2 * $channel + 2 * $sram_width }] [expr { 2 * $channel + 3 * $sram_width }]] {
-  lappend column_x [expr { ceil(($core_llx + $offset) / 0.054) * 0.054 }]
-}
-utl::info FLW 933 "dispatch_macros: columns of [format %.2f $column_height] um, channels [format %.2f $channel] um wide"
-
-set column_y [expr { floor(($core_lly + ($core_ury - $core_lly - $column_height) / 2.0) / 0.048) * 0.048 }]
-foreach cluster $clusters x $column_x head_bank $head_banks column { 0 1 2 3 } {
-  set orientation [expr { $column % 2 ? "MY" : "R0" }]
-  set y $column_y
-  foreach slot { 0 1 head 2 3 } {
-    if { $slot eq "head" } {
-      place_macro -macro_name [[dict get $heads $head_bank] getName] -location [list $x $y] -orientation $orientation -exact
-      set y [expr { ceil(($y + $head_height + $gap) / 0.048) * 0.048 }]
-    } else {
-      place_macro -macro_name [[dict get $banks $cluster $slot] getName] -location [list $x $y] -orientation $orientation -exact
-      set y [expr { ceil(($y + $sram_height + $gap) / 0.048) * 0.048 }]
-    }
+foreach cluster $clusters {
+  foreach bank [lsort -integer [dict keys [dict get $banks $cluster]]] {
+    lappend order [dict get $banks $cluster $bank]
   }
+}
+set gap 1.08
+set columns {}
+set column {}
+set filled 0.0
+foreach inst $order {
+  set height [expr { [[$inst getMaster] getHeight] / double($dbu) }]
+  if { [llength $column] && $filled + $gap + $height > $core_ury - $core_lly } {
+    lappend columns $column
+    set column {}
+    set filled 0.0
+  }
+  set filled [expr { $filled + ([llength $column] ? $gap : 0) + $height }]
+  lappend column $inst
+}
+lappend columns $column
+set count [llength $columns]
+if { $count % 2 } {
+  utl::error FLW 932 "dispatch_macros: $count columns do not pair up"
+}
+
+# Share the free width between the channels: the two strips and one between each pair
+set channel [expr { ($core_urx - $core_llx - $count * $sram_width) / ($count / 2 + 1) }]
+utl::info FLW 933 "dispatch_macros: $count columns, channels [format %.2f $channel] um wide"
+set index 0
+foreach column $columns {
+  set pair [expr { $index / 2 }]
+  if { $index % 2 } {
+    set x [expr { ceil(($x + $sram_width) / 0.054) * 0.054 }]
+  } else {
+    set x [expr { ceil(($core_llx + ($pair + 1) * $channel + $index * $sram_width) / 0.054) * 0.054 }]
+  }
+  # West column of a pair faces west (R0), east column faces east (MY)
+  set orientation [expr { $index % 2 ? "MY" : "R0" }]
+  set y $core_ury
+  foreach inst $column {
+    set height [expr { [[$inst getMaster] getHeight] / double($dbu) }]
+    set y [expr { floor(($y - $height) / 0.048) * 0.048 }]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    set y [expr { $y - $gap }]
+  }
+  incr index
 }
 
 foreach inst [$block getInsts] {

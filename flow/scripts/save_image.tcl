@@ -5,8 +5,6 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution [expr { [info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25 }] $::env(IMAGE)
+# Draw in an offscreen window: the display controls work only there
+set ::layout_view [file join [file dirname [file normalize [info script]]] layout_view.tcl]
+gui::show "source $::layout_view" false

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     lappend dispatch $inst
   }
 }
-if { [llength $dispatch] != 1 || [lsort [dict keys $clusters]] ne { 0 1 2 3 } } {
+if { [llength $dispatch] != 1 || [lsort [dict keys $clusters]] ne [list 0 1 2 3] } {
   utl::error FLW 941 "top_macros: expected one dispatch and clusters 0 to 3"
 }
 
