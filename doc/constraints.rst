@@ -85,11 +85,11 @@ port delay S + D, input and output               622 ps             6.0 ns
 minimum port delay                               0 ps               0 ps
 ===============================================  =================  ====================
 
-In the functional mode, ``S`` is 300 ps and leaves ``D`` = 922 - 2 x 300 = 322 ps. The longest transport at the top carries the core reset and the idle flags between the reset logic under the dispatch and cluster 0 at the north, about 300 um, which fits in 322 ps with repeaters at the slow corner. The issue buses and the fire records cross one channel of about 10 um. Where one of the top's registers is the other side, the top gets the 622 ps for its clock-to-output and its wiring, and times the path itself with the partitions' Liberty views.
+In the functional mode, ``S`` is 300 ps and leaves ``D`` = 922 - 2 x 300 = 322 ps. A repeated wire at the slow corner, with a ``BUFx4_ASAP7_75t_SL`` every 85 um, takes about 0.8 ps/um (46 ps for the buffer and 20 ps for the wire), so 322 ps carries a signal about 400 um. The longest links between partitions in the floorplan (the floorplan document, section Top) are the issue buses of clusters 1 and 3 and the fire records of clusters 0 and 2, each about 200 um along the middle channel. The core reset and the idle flags run between one register of the top and every partition, which the placer can keep within about 300 um of each. Where one of the top's registers is the other side, the top gets the 622 ps for its clock-to-output and its wiring, and times the path itself with the partitions' Liberty views.
 
 Each side's register offset from the mean is part of its own timing with propagated clocks, so the budget needs no allowance for skew. For hold, both minimum delays are 0 ps. An output then keeps its data for at least the 10 ps of hold uncertainty after the mean edge, while an input assumes only that its data do not change before that edge, so every boundary keeps 10 ps to spare and the top's wiring only adds to it. A partition input that feeds a port register directly needs about 20 ps of hold delay inside the partition.
 
-The scan ports of a partition connect to the top's scan ports with no register between them. In the functional mode, the top's 380 ps and the partition's 622 ps leave 242 ps for the wire from the top's scan pin to the partition's pin, and the same on the way out. The top's scan pins must therefore lie within about 250 um of wire of the partitions' scan pins.
+The scan ports of a partition connect to the top's scan ports with no register between them. In the functional mode, the top's 380 ps and the partition's 622 ps leave 242 ps for the wire from the top's scan pin to the partition's pin, and the same on the way out. The top's scan pins must therefore lie within about 300 um of wire of the partition scan pins that they connect to.
 
 In the shift mode, two equal budgets ``X`` on either side of a boundary compose only when ``2X`` is at least the period less the uncertainty plus the transport. The partitions take ``X`` = 6.0 ns, which leaves 3970 ps inside each partition and 2030 ps for the top's wiring, and accepts the top's 2.0 ns scan budget plus up to 4.0 ns of wire.
 
@@ -157,9 +157,11 @@ The scan flip-flops are swapped in after the floorplan and the chains are stitch
 Partition views at the top
 --------------------------
 
-The top reads each partition as a hardened block with a Liberty view for the slow, typical and fast corners (``build/LEVEL/abstract/LEVEL_slow.lib``, ``LEVEL.lib`` and ``LEVEL_fast.lib``). Write each view in a session with only its own corner loaded, from the partition's functional SDC without its ``set_driving_cell`` line. A view written with a driving cell on the clock port counts that cell into every arc, and a view written with several corners loaded gets the slow clock-to-output at the fast corner, which hides hold misses at the top.
+The top reads each partition as a hardened block with a Liberty view for the slow, typical and fast corners (``build/LEVEL/abstract/LEVEL.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``). Write each view in a session with only its own corner loaded, from the partition's functional SDC without its ``set_driving_cell`` line. A view written with a driving cell on the clock port counts that cell into every arc, and a view written with several corners loaded gets the slow clock-to-output at the fast corner, which hides hold misses at the top.
 
 Checking the constraints
 ------------------------
 
-``signoff run signoff/LEVEL.toml --early NETLIST`` reads both modes at every corner with ideal clocks and checks the periods, derates, port budgets, drivers and loads, that every endpoint is constrained, that every exception has a reason and matches paths, and that nothing is a blanket. Each level passed it on its synthesized netlist. At the top the partitions were black boxes, so the paths into and out of them were not judged. Slack, clock latency, the reference pins and the crossings' structure are judged only by a whole run on the layout.
+``signoff run signoff/LEVEL.toml --early NETLIST`` reads both modes at every corner with ideal clocks and checks the periods, derates, port budgets, drivers and loads, that every endpoint is constrained, that every exception has a reason and matches paths, and that nothing is a blanket. Both partitions pass it on their synthesized netlists. The top passed it on its synthesized netlist with the partitions as black boxes, so the paths into and out of them were not judged. Now that the flow writes the partitions' slow views, the top's run needs their typical and fast views too, and stops until they exist.
+
+The crossings check was run on the top's synthesized netlist and found every crossing listed, with its synchronizer or qualifier in place, in both modes. Slack, clock latency, the reference pins and the crossings in the scan-stitched layout are judged only by a whole run.

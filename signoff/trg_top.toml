@@ -21,13 +21,13 @@ sdc = ["constraints/trg_top.shift.sdc"]
 name = "trg_dispatch"
 lef = "build/trg_dispatch/abstract/trg_dispatch.lef"
 gds = "build/trg_dispatch/final.gds"
-lib = { slow = "build/trg_dispatch/abstract/trg_dispatch_slow.lib", typical = "build/trg_dispatch/abstract/trg_dispatch.lib", fast = "build/trg_dispatch/abstract/trg_dispatch_fast.lib" }
+lib = { slow = "build/trg_dispatch/abstract/trg_dispatch.lib", typical = "build/trg_dispatch/abstract/trg_dispatch_typical.lib", fast = "build/trg_dispatch/abstract/trg_dispatch_fast.lib" }
 
 [[macro]]
 name = "trg_cluster"
 lef = "build/trg_cluster/abstract/trg_cluster.lef"
 gds = "build/trg_cluster/final.gds"
-lib = { slow = "build/trg_cluster/abstract/trg_cluster_slow.lib", typical = "build/trg_cluster/abstract/trg_cluster.lib", fast = "build/trg_cluster/abstract/trg_cluster_fast.lib" }
+lib = { slow = "build/trg_cluster/abstract/trg_cluster.lib", typical = "build/trg_cluster/abstract/trg_cluster_typical.lib", fast = "build/trg_cluster/abstract/trg_cluster_fast.lib" }
 
 # Memories inside the partitions
 [[macro]]
