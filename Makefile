@@ -121,11 +121,11 @@ image-$(1):
 
 flow-check-$(1):
 	@mkdir -p $(BUILD)/$(1)/check
-	LEVEL=$(1) ODB=$(BUILD)/$(1)/place.odb SDC=$(SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	@LEVEL=$(1) ODB=$(BUILD)/$(1)/place.odb SDC=$(SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
 	  FIGURES=$(BUILD)/$(1)/check/figures.txt REPORT_DIR=$(BUILD)/$(1)/check \
 	  $(LAYPNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/flow_check.log 2>&1; \
 	  status=$$$$?; grep -E "^(pass|FAIL|note)" $(BUILD)/$(1)/check/flow_check.log; \
-	  if grep -E "WARNING STA-0(3|4)[0-9]+" $(BUILD)/$(1)/check/flow_check.log | grep -i "not found"; then \
+	  if grep -E "WARNING STA-[0-9]+" $(BUILD)/$(1)/check/flow_check.log | grep -iE "not found|does nothing"; then \
 	    echo "FAIL  a constraint of $(SDC_$(1)) matches nothing"; exit 1; fi; exit $$$$status
 
 early-$(1):

@@ -277,42 +277,51 @@ def main():
 
 def check_chains(report, flow, components, nets):
     pin_net = {}
+    driver = {}
     for net, members in nets.items():
         for instance, pin in members:
             pin_net[(instance, pin)] = net
+            if instance == "PIN" or pin in ("Y", "QN"):
+                driver[net] = (instance, pin)
+
+    def source(net):
+        """Trace a net back through buffers and inverters to a flop's QN or a port."""
+        for _ in range(16):
+            instance, pin = driver.get(net, (None, None))
+            if instance is None or instance == "PIN" or pin == "QN":
+                return instance, pin, net
+            if not components.get(instance, {}).get("master", "").startswith(("BUF", "HB", "INV", "CKINV")):
+                return None, None, net
+            net = pin_net.get((instance, "A"))
+        return None, None, net
+
+    # Link every scan flop to the flop or port that feeds its SI
     flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
+    following = {}
+    first = {}
+    for flop in flops:
+        instance, port, _ = source(pin_net.get((flop, "SI")))
+        if instance == "PIN":
+            first[port] = flop
+        elif instance is not None:
+            following[instance] = flop
+
     seen = set()
     for entry in flow["TRG_SCAN_CHAINS"].split():
         clock, _, bits = entry.partition(":")
-        first, _, last = bits.partition("-")
-        for bit in range(int(first), int(last or first) + 1):
-            net = pin_net.get(("PIN", f"scan_in[{bit}]"))
+        low, _, high = bits.partition("-")
+        for bit in range(int(low), int(high or low) + 1):
+            start = first.get(f"scan_in[{bit}]")
+            last, _, _ = source(pin_net.get(("PIN", f"scan_out[{bit}]")))
             length = 0
-            ended = False
-            while net is not None:
-                # Search the net and the buffers behind it for the next flop or the scan output
-                frontier = [net]
-                found = None
-                for _ in range(8):
-                    following = []
-                    for current in frontier:
-                        members = nets.get(current, [])
-                        if ("PIN", f"scan_out[{bit}]") in members:
-                            ended = True
-                        for inst, pin in members:
-                            if pin == "SI" and inst in flops and inst not in seen and found is None:
-                                found = inst
-                            master = components.get(inst, {}).get("master", "")
-                            if pin == "A" and master.startswith(("BUF", "HB", "INV")):
-                                following.append(pin_net.get((inst, "Y")))
-                    if found or ended:
-                        break
-                    frontier = [item for item in following if item]
-                if ended or found is None:
-                    break
-                seen.add(found)
+            flop = start
+            while flop is not None and flop not in seen:
+                seen.add(flop)
                 length += 1
-                net = pin_net.get((found, "QN"))
+                if flop == last:
+                    break
+                flop = following.get(flop)
+            ended = flop is not None and flop == last
             report.check(ended and 0 < length <= CHAIN_MAX,
                          f"scan chain {bit} on {clock}: {length} flops from scan_in[{bit}] to scan_out[{bit}]")
     report.check(len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flops are on a chain")

@@ -28,11 +28,23 @@ proc verdict { ok text } {
   }
 }
 
-# Check every endpoint is constrained
+# Check every endpoint is constrained; an endpoint that only a path delay bounds (a raw reset into its
+# synchronizer) counts as constrained, though check_setup lists it
 check_setup -verbose -unconstrained_endpoints > $::env(REPORT_DIR)/unconstrained.rpt
-set lines [llength [regexp -all -inline {\n} [read [set handle [open $::env(REPORT_DIR)/unconstrained.rpt]]]]]
+set handle [open $::env(REPORT_DIR)/unconstrained.rpt]
+set listed [regexp -all -inline {(?n)^\s+(\S+)$} [read $handle]]
 close $handle
-verdict [expr { $lines == 0 }] "no unconstrained endpoint ($lines lines in unconstrained.rpt)"
+set unconstrained {}
+foreach { line pin } $listed {
+  set found [get_pins -quiet $pin]
+  if { [llength $found] == 0 } {
+    set found [get_ports -quiet $pin]
+  }
+  if { [llength $found] == 0 || [llength [find_timing_paths -to $found -path_delay max]] == 0 } {
+    lappend unconstrained $pin
+  }
+}
+verdict [expr { [llength $unconstrained] == 0 }] "no unconstrained endpoint ([llength $unconstrained]: [lrange $unconstrained 0 3])"
 
 # Check macros: upright and legal
 set block [ord::get_db_block]
@@ -114,7 +126,7 @@ if { [file exists signoff/pending] } {
   close $handle
 }
 verdict [expr { $wns >= 0 || $listed }] "placed setup WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns[expr { $listed ? ", listed in signoff/pending" : "" }]"
-report_checks -path_delay max -group_path_count 20 -fields { fanout cap slew } > $::env(REPORT_DIR)/setup_paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -fields { fanout cap slew } > $::env(REPORT_DIR)/setup_paths.rpt
 
 puts $figures "level $level"
 puts $figures "cells $cells"
