@@ -9,9 +9,9 @@ Sizes
 ================================  =====================================================
 Parameter                          Value
 ================================  =====================================================
-``LANES``                          lanes per cluster, 8 (accepted 4 to 10)
+``LANES``                          lanes per cluster, 10 (accepted 4 to 10)
 Clusters                           4
-Rules per lane                     64, so ``4 * LANES * 64`` rules in all
+Rules per lane                     64, so ``4 * LANES * 64`` rules in all (2560)
 Terms per rule                     8, in two groups
 Features                           1024 (numbers 0 to 1023)
 Ingress slots (event credits)      16

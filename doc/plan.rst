@@ -14,7 +14,7 @@ trg_dispatch    trg_dispatch    1       u_dispatch           16 fakeram_256x128 
 trg_cluster     trg_cluster     4       u_cluster_0 to 3     LANES fakeram_256x128 (threshold), LANES fakeram7_64x28 (tree)
 ==============  ==============  ======  ===================  ==========================================================
 
-``LANES`` is a package parameter of ``rtl/trg_pkg.sv`` and is never overridden at an instance. The block holds ``20 + 8 * LANES`` SRAMs, 84 at eight lanes. Every SRAM, clock gate and synchronizer sits behind a wrapper (``trg_sram_*``, ``trg_clock_gate``, ``trg_sync``), so that the flow and the constraints find them by module.
+``LANES`` is a package parameter of ``rtl/trg_pkg.sv`` and is never overridden at an instance. The block holds ``20 + 8 * LANES`` SRAMs, 100 at ten lanes. Every SRAM, clock gate and synchronizer sits behind a wrapper (``trg_sram_*``, ``trg_clock_gate``, ``trg_sync``), so that the flow and the constraints find them by module.
 
 Pipeline
 --------
@@ -59,7 +59,7 @@ Table and control       run, sweep_start, table_*    written only while the bloc
 Idle                    idle                         registered in every level, ANDed at the top
 ======================  ===========================  ============================================================
 
-The issue word carries the kind (event, sweep, threshold beat, tree write), the last flag, the event's sequence number and value, and one 11-bit entry per lane. At eight lanes it is 143 bits wide. While the instrument is disabled, the same buses carry the table writes and the rule state sweep to the clusters, so no separate configuration bus crosses the top. A threshold word is written in two beats of 64 bits into a holding register in the cluster, and a core reset between the beats writes nothing.
+The issue word carries the kind (event, sweep, threshold beat, tree write), the last flag, the event's sequence number and value, and one 11-bit entry per lane. At ten lanes it is 165 bits wide. While the instrument is disabled, the same buses carry the table writes and the rule state sweep to the clusters, so no separate configuration bus crosses the top. A threshold word is written in two beats of 64 bits into a holding register in the cluster, and a core reset between the beats writes nothing.
 
 Cluster
 -------
@@ -88,7 +88,7 @@ rst_n passes a two-stage synchronizer and a hold counter that keeps the core res
 Sizing
 ------
 
-The planned size is eight lanes. After the first synthesis, ``LANES`` is set to the value whose projected placed-cell count comes nearest 275,000, and the outlines are derived again from the synthesized areas. The first synthesis and the projection are recorded in ``runs/``.
+The planned size was eight lanes. The first synthesis at eight lanes gave 147,658 cells (four clusters of 32,972, the dispatch 9,054 and the top 6,716), which projects well below 275,000 placed cells, so ``LANES`` is set to 10, the largest accepted value and the one nearest the target. The outlines are derived again from the synthesized areas. The first synthesis and the projection are recorded in ``runs/``.
 
 Floorplan
 ---------
@@ -119,7 +119,7 @@ Power
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add: 2.0% for the top and 1.0% inside each partition (14 mV and 7 mV at the typical corner's 0.7 V). Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top adds M7 straps onto those pins and an M8 and M9 mesh, fed at bump positions on M9. Each bump is fed over its footprint, as several points on the M9 straps under it.
 
-The SRAM power figures of the requirements (2.4 mW for a 256x128, 1.4 mW for a 256x64 and 0.5 mW for a 64x28, estimates) give 44.0 mW in the dispatch and 23.2 mW in each cluster at eight lanes, 136.8 mW in all. Over the dispatch's dependency SRAMs this is about 1.7 W/mm2. The strap widths are sized by the branch-current method of S. Chowdhury and M. A. Breuer, Optimum Design of IC Power/Ground Nets Subject to Reliability Constraints (Section II, the voltage-drop constraint on a tree of branches): each strap carries the current of the rows it feeds, and its width is chosen so that the sum of the branch drops from the feed point to the farthest rail stays within the level's share. The figures and the chosen pitches are in the floorplan document.
+The SRAM power figures of the requirements (2.4 mW for a 256x128, 1.4 mW for a 256x64 and 0.5 mW for a 64x28, estimates) give 44.0 mW in the dispatch and 29.0 mW in each cluster at ten lanes, 160.0 mW in all. Over the dispatch's dependency SRAMs this is about 1.7 W/mm2. The strap widths are sized by the branch-current method of S. Chowdhury and M. A. Breuer, Optimum Design of IC Power/Ground Nets Subject to Reliability Constraints (Section II, the voltage-drop constraint on a tree of branches): each strap carries the current of the rows it feeds, and its width is chosen so that the sum of the branch drops from the feed point to the farthest rail stays within the level's share. The figures and the chosen pitches are in the floorplan document.
 
 Scan and test
 -------------

@@ -3,7 +3,7 @@
 package trg_pkg;
 
   // Sizes
-  localparam int LANES = 8;
+  localparam int LANES = 10;
   localparam int CLUSTERS = 4;
   localparam int RULES_PER_LANE = 64;
   localparam int TERMS_PER_RULE = 8;
