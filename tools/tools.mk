@@ -11,8 +11,9 @@ PYTHON   := python3
 # Synthesis: gatesyn runs tools/synth.tcl with the SYNTH_* variables in its environment
 SYNTH_CMD = $(GATESYN) $(TOOLS_DIR)/synth.tcl
 
-# Place and route: OpenROAD-flow-scripts, with laypnr as its OpenROAD
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR)
+# Place and route: OpenROAD-flow-scripts, with laypnr as its OpenROAD.
+# Its do- goals must run one after another, so it gets no share of a parallel make's job slots.
+ORFS_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR)
 
 # Database conversion and pictures: laypnr writes DEF, OpenROAD draws
 LAYPNR_CMD   = $(LAYPNR) -exit -no_splash
