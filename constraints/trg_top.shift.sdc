@@ -63,7 +63,7 @@ set_false_path -hold -from [get_ports hresetn] -to $fabric_release
 set_max_delay 952 -ignore_clock_latency -from [get_clocks hclk] -to $request_first
 set_false_path -hold -from [get_clocks hclk] -to $request_first
 
-# The command words are held from the request's rise and loaded two clk edges after it is synchronized, so one core period of delay leaves them settled. Their hold check is dropped because the clocks are asynchronous.
+# The command words are held from the request's rise and loaded two clk edges after the first synchronizer stage catches the request, so one core period of delay leaves them settled. Their hold check is dropped because the clocks are asynchronous.
 set_max_delay 952 -ignore_clock_latency -from $command_words -to [get_clocks clk]
 set_false_path -hold -from $command_words -to [get_clocks clk]
 
@@ -71,6 +71,6 @@ set_false_path -hold -from $command_words -to [get_clocks clk]
 set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to $core_first
 set_false_path -hold -from [get_clocks clk] -to $core_first
 
-# The response is held from the acknowledge's rise and loaded two hclk edges after it is synchronized, so one core period of delay leaves it settled. Its hold check is dropped because the clocks are asynchronous.
+# The response is held from no later than the acknowledge's rise and loaded two hclk edges after the first synchronizer stage catches the acknowledge, so one core period of delay leaves it settled. Its hold check is dropped because the clocks are asynchronous.
 set_max_delay 952 -ignore_clock_latency -from $response -to [get_clocks hclk]
 set_false_path -hold -from $response -to [get_clocks hclk]

@@ -117,7 +117,7 @@ Exceptions
 
 The case analysis on scan_en is the only exception at the partitions. At the top, every crossing between clk and hclk is bounded with ``set_max_delay -ignore_clock_latency`` to one core period, 952 ps, and has its hold check removed with ``set_false_path -hold``. The same exceptions stand in both modes.
 
-The handshake makes that bound sufficient. The hclk side loads the command registers at the edge at which it raises the request. The clk side sees the request two edges after its first synchronizer stage catches it and loads the command at the next edge, so the command has at least two core periods from the request's arrival. The clk side loads the response at the edge at which it raises the acknowledge, and the hclk side takes it two hclk edges after its synchronizer catches the acknowledge. With every crossing bounded to one core period, each held word has settled for at least one core period when it is loaded.
+The handshake makes that bound sufficient. The hclk side loads the command registers at the edge at which it raises the request and holds them until it sees the acknowledge. The first synchronizer stage catches the request at a clk edge, the second stage at the next, and the command is loaded at the edge after that, two core periods after the first stage caught the request. The clk side loads the response no later than the edge at which it raises the acknowledge, and the hclk side takes it two hclk periods after its first stage catches the acknowledge. With every crossing bounded to one core period, each held word has settled for at least one core period when it is loaded.
 
 ====================  ====================================  =======================================  ======
 Crossing              From                                  To                                       Bound
