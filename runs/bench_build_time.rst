@@ -5,7 +5,7 @@ The first build of the top-level testbench in Verilator did not finish in 40 min
 
 The RTL is not the cause. The per-entry clock gates of the rule state (2,560 at ten lanes) add four trigger functions of modest size.
 
-Fix: keep the bench's timed tasks out of line, either as methods of a class or with Verilator's ``no_inline_task`` comment in each task body, so that each task compiles once. The build is judged again once the bench is restructured.
+Fix: keep the bench's timed tasks out of line as methods of a class that reaches the ports through a virtual interface, so that each task compiles once. A small trial shows the effect: 300 calls of a timed task in an initial block gave 7,711 lines of C++, the same calls of a class method 1,150. Verilator's ``no_inline_task`` comment is no way out, because it refuses a task that touches a module's signals (IMPURE). The build is judged again once the bench is restructured.
 
 ============================  ============================  ==================
 Build                         Largest function              Compile time
