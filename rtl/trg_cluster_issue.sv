@@ -74,4 +74,7 @@ module trg_cluster_issue
 
   assign quiet = ~queued;
 
+  // Check the dispatch's credits
+  assert property (@(posedge clk) disable iff (core_reset) ~push | (count != COUNT_W'(ISSUE_QUEUE_DEPTH)));
+
 endmodule

@@ -181,4 +181,8 @@ module trg_collector
   assign end_room = ends_reserved != END_COUNT_W'(END_QUEUE_DEPTH);
   assign quiet = ~end_valid & ~record_valid;
 
+  // Check that admission kept a slot for every end
+  assert property (@(posedge clk) disable iff (core_reset)
+    ~end_10 | ((end_write_pointer - end_read_pointer) != END_POINTER_W'(END_QUEUE_DEPTH)));
+
 endmodule

@@ -120,4 +120,7 @@ module trg_fire_fifo
 
   assign room = free != '0;
 
+  // Check that admission kept a slot for every fire
+  assert property (@(posedge clk) disable iff (core_reset) ~fire | ~|(slot_valid & write_pointer));
+
 endmodule
