@@ -105,7 +105,7 @@ module trg_cluster
     end
   end
 
-  // Lanes
+  // Fan the word out to the lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     trg_lane u_lane (
       .clk(clk),

@@ -148,6 +148,7 @@ module trg_lane
     .read_data(tree_word)
   );
 
+  // Carry the word alongside the SRAM read
   always_ff @(posedge clk) begin
     if (core_reset) begin
       word_9 <= 1'b0;
@@ -211,7 +212,7 @@ module trg_lane
     end
   end
 
-  // A rearm count of 0 is taken as 1
+  // Take a rearm count of 0 as 1
   always_ff @(posedge clk) begin
     keep_10 <= ~(term_select & {TERMS_PER_RULE{clear_hit}}) & {TERMS_PER_RULE{~sweep_9}};
     force_10 <= term_select & {TERMS_PER_RULE{set_hit & ~sweep_9}};
