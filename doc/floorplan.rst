@@ -3,8 +3,8 @@ Floorplan
 
 The block is laid out west to east in the order the data flows: event port registers at the west edge, the
 dispatch, the four clusters in a 2 x 2 grid, and the merge with the fire port registers in a strip along the
-east edge. Every outline below is derived from the first full-size synthesis at eight lanes (``runs/``), at
-62% starting utilization in each partition, counted as standard cells and macros over the core.
+east edge. Every outline below is derived from the full-size synthesis at ten lanes (``runs/``), at 62%
+starting utilization in each partition, counted as standard cells and macros over the core.
 
 All numbers live in ``flow/floorplan.mk``. If you change one, the partitions, the top and the checks follow
 it; ``scripts/check_floorplan.py`` holds every placed level to this page.
@@ -37,70 +37,74 @@ outlines.
 ============ ========== =========== ============ ============ ============= ==============
 Level         Cells      Registers   Cells (um2)  Scan (um2)   Macros (um2)  Core at 62%
 ============ ========== =========== ============ ============ ============= ==============
-trg_cluster   32,972     14,774      6,416        1,077        11,938        31,340 um2
-trg_dispatch  9,054      2,344       1,310        171          25,281        43,163 um2
-trg_top       6,716      1,844       973          134          (partitions)  strips, channels
+trg_cluster   42,674     18,608      8,141        1,357        14,923        39,387 um2
+trg_dispatch  8,450      2,495       1,338        182          25,281        43,227 um2
+trg_top       6,726      1,845       975          134          (partitions)  strips, channels
 ============ ========== =========== ============ ============ ============= ==============
 
 Cluster
 -------
 
-The eight threshold SRAMs stand in one row along the cluster's outer edge, in four pairs. In each pair the
+The ten threshold SRAMs stand in one row along the cluster's outer edge, in five pairs. In each pair the
 west SRAM is mirrored (MY), so the two pin edges face a shared channel; neighbouring pairs abut on their
 pinless sides. Each lane's tree SRAM sits 1.08 um under its threshold SRAM, flush with the pinless side, so
 its pins face the same channel and no sliver of row is left beside it. The lane logic sits in the channels
 and the band below the row; the issue register and the queue at the west end and the collector at the east
 end of the band, next to their pins.
 
-A row of eight SRAMs needs 133.8 um, and four channels of about 15 um bring the width to 194.4 um. The
-height follows from the core area:
+A row of ten SRAMs needs 167.2 um, and five channels of 10.9 um bring the core to 221.7 um. The height
+follows from the core area:
 
-  core height = 31,340 / (194.40 - 2.16) = 163.0 um, so the cluster is 194.40 x 165.24 um
+  core height = 39,387 / 221.72 = 177.6 um, so the cluster is 223.88 x 179.82 um
 
-with a 1.08 um margin round the core. The floorplan measures 62.5%. All pins are on the inner edge (south at
-R0), on M5: clock, reset, scan inputs and the issue bus at the west end, fire records, idle and scan
-outputs at the east end. The north row (clusters 0 and 1) stands at R0 and the south row (clusters 2 and 3)
-at MX, so one abstract serves all four and every cluster's pins face the middle channel.
+with a 1.08 um margin round the core. All pins are on the inner edge (south at R0), on M5: clock, reset,
+scan inputs and the issue bus at the west end, fire records, idle and scan outputs at the east end. The
+north row (clusters 0 and 1) stands at R0 and the south row (clusters 2 and 3) at MX, so one abstract serves
+all four and every cluster's pins face the middle channel.
 
 Dispatch
 --------
 
-The die height is set by the clusters (2 x 165.24 + 11.88 = 342.36 um), and the dispatch stands above an
-AHB region of 10.8 um, so its core is 329.4 um high. Four dependency SRAMs stacked need 339.2 um, so the
-columns hold three: six columns, the four head SRAMs at the top of the west column, then the dependency
-SRAMs by cluster and bank. Columns stand back to back in pairs with pins facing outwards, so the west strip,
-the two channels between pairs and the east strip each take one or two columns' pins. The band of 75 um
-under the columns takes the ingress FIFO, the walker and the table writes from the AHB region below.
+The die height is set by the clusters (2 x 179.82 + 11.88 = 371.52 um), and the dispatch stands above an
+AHB region of 10.8 um, so its core is 358.6 um high. That holds four dependency SRAMs stacked (339.2 um).
+The SRAMs fill five columns from the top: the four head SRAMs and two dependency SRAMs in the west column,
+then the dependency SRAMs by cluster and bank, four to a column. Columns stand back to back in pairs with
+their pins facing outwards, and the last, unpaired column faces east, so the west strip, the channel
+between the pairs, the channel before the last column and the east strip each take the pins of the columns
+beside them. The band under the short columns takes the ingress FIFO, the walker and the table writes from
+the AHB region below.
 
-  core width = 43,163 / 329.40 = 131.0 um, so the dispatch is 133.16 x 331.56 um
+  core width = 43,227 / 358.56 = 120.6 um, so the dispatch is 122.74 x 360.72 um
 
-which leaves four pin channels of 7.7 um. The floorplan measures 62.6%. Event pins are on the west edge at
-mid-height, the issue buses on the east edge level with the top's middle channel, the clock on the east edge
-near the south end, and table writes, control and scan on the south edge.
+which leaves four pin channels of 9.25 um. Event pins are on the west edge at mid-height, the issue buses on
+the east edge level with the top's middle channel, the clock on the east edge near the south end, and table
+writes, control and scan on the south edge.
 
 Top
 ---
 
-============================ ================== ==================================================
-Region                        Width x height     Contents
-============================ ================== ==================================================
-West strip                    10.80 x 342.36     event port registers, next to their pins
-AHB region                    133.16 x 10.80     AHB-Lite slave, register map, handshake, resets
-Dispatch                      133.16 x 331.56    partition, above the AHB region
-Spine channel                 11.88 x 342.36     clock spine from the clk pin on the south edge
-Clusters 0 and 1 (north row)  2 x 194.40 x 165.24 R0, SRAM row along the north edge
-Middle channel                388.80 x 11.88     issue buses of clusters 1 and 3, fire streams of 0 and 2
-Clusters 2 and 3 (south row)  2 x 194.40 x 165.24 MX, SRAM row along the south edge
-East strip                    15.12 x 342.36     merge queues, merge, fire port registers at the north end
-============================ ================== ==================================================
+============================ =================== ==================================================
+Region                        Width x height      Contents
+============================ =================== ==================================================
+West strip                    10.80 x 371.52      event port registers, next to their pins
+AHB region                    122.74 x 10.80      AHB-Lite slave, register map, handshake, resets
+Dispatch                      122.74 x 360.72     partition, above the AHB region
+Spine channel                 11.88 x 371.52      clock spine from the clk pin on the south edge
+Clusters 0 and 1 (north row)  2 x 223.88 x 179.82 R0, SRAM row along the north edge
+Middle channel                447.77 x 11.88      issue buses of clusters 1 and 3, fire streams of 0 and 2
+Clusters 2 and 3 (south row)  2 x 223.88 x 179.82 MX, SRAM row along the south edge
+East strip                    15.12 x 371.52      merge queues, merge, fire port registers at the north end
+============================ =================== ==================================================
 
-The die is 559.76 x 342.36 um, 1.64 to 1. Both channels are 11.88 um wide. The top routes M1 to M7 and
+The die is 608.31 x 371.52 um, 1.64 to 1. Both channels are 11.88 um wide. The top routes M1 to M7 and
 crosses a partition only on M7, which is vertical, so every east-west wire of the top runs in the middle
-channel: at its west end it carries the four issue buses (143 bits each), past the western clusters two
-issue buses and two fire streams, about 360 wires against some 740 horizontal tracks on M2, M4 and M6.
-Events enter on the west edge at the dispatch's mid-height, fires leave at the north end of the east edge,
-AHB-Lite, resets and scan are on the south edge under the dispatch, and clk is on the south edge in the
-middle of the spine channel.
+channel. At its west end that is the four issue buses (165 bits each at ten lanes, 660 wires); past the
+western clusters' pins it is two issue buses and two fire streams, about 400 wires, against some 740
+horizontal tracks on M2, M4 and M6. Events enter on the west edge at the dispatch's mid-height, fires leave at the north end of the east
+edge, and AHB-Lite, resets and the scan pins of the dispatch and the top are on the south edge under the
+dispatch. Each cluster's scan pins are on the south edge under its column, on M7, so that a chain runs
+straight north to the cluster (``runs/top_scan_pins.rst``). clk is on the south edge in the middle of the
+spine channel.
 
 Power grid
 ----------
@@ -110,19 +114,9 @@ Partitions have M1 and M2 rails on every row, M5 straps (0.12 um) and M6 straps 
 take the SRAMs' M4 supply bars. The top adds the same grid in its strips and channels, M7 straps of 0.544 um
 at 10.8 um that land on the partitions' M6 pins, and an M8 and M9 mesh of 1.6 um straps at 21.6 um.
 
-At ten lanes
-------------
+At eight lanes
+--------------
 
-The first synthesis puts ten lanes nearest the 275,000 placed cells (``runs/first_synthesis.rst``). At ten
-lanes a cluster synthesizes to 40,609 cells and needs a core of about 38,970 um2 at 62%, with ten threshold
-SRAMs in five pairs (167.2 um). A first cut that keeps the die near 1.6 to 1:
-
-============ ===================== ===============================================
-Level         Outline (um)          Note
-============ ===================== ===============================================
-trg_cluster   221 x 180             five pin channels of about 10 um
-trg_dispatch  122 x 361             four dependency SRAMs to a column fit again
-trg_top       603 x 372             1.62 to 1
-============ ===================== ===============================================
-
-These are estimates until ``LANES`` changes and the levels are synthesized again.
+The first cut, at eight lanes, had clusters of 194.40 x 165.24 um (four pin channels of 14.6 um), a
+dispatch of 133.16 x 331.56 um in six columns of three SRAMs, and a die of 559.76 x 342.36 um (1.64 to 1).
+It was placed at every level before ``LANES`` changed (``runs/table.csv``).

@@ -1,9 +1,9 @@
 # Outlines of every level, derived in doc/floorplan.rst
 
 # Partitions: x on the 0.054 um site grid, y on the 0.27 um row grid
-export CLUSTER_WIDTH ?= 194.40
-export CLUSTER_HEIGHT ?= 165.24
-export DISPATCH_WIDTH ?= 133.164
+export CLUSTER_WIDTH ?= 223.884
+export CLUSTER_HEIGHT ?= 179.82
+export DISPATCH_WIDTH ?= 122.742
 
 # Regions and channels of the top
 export WEST_STRIP = 10.80

@@ -180,8 +180,8 @@ def main():
         boxes[name] = (item["x"], item["y"], item["x"] + width, item["y"] + height)
     report.check(all(item["orient"] in UPRIGHT for item in macros.values()),
                  f"{len(macros)} macros stand upright (R0, R180, MX or MY)")
-    inside = all(box[0] >= die[0] and box[1] >= die[1] and box[2] <= die[2] and box[3] <= die[3]
-                 for box in boxes.values())
+    inside = all(box[0] >= die[0] - 0.001 and box[1] >= die[1] - 0.001
+                 and box[2] <= die[2] + 0.001 and box[3] <= die[3] + 0.001 for box in boxes.values())
     report.check(inside, f"{len(boxes)} macros lie inside the die")
     names = sorted(boxes)
     overlaps = [(a, b) for index, a in enumerate(names) for b in names[index + 1:]

@@ -64,23 +64,20 @@ foreach inst $order {
 }
 lappend columns $column
 set count [llength $columns]
-if { $count % 2 } {
-  utl::error FLW 932 "dispatch_macros: $count columns do not pair up"
-}
 
-# Share the free width between the channels: the two strips and one between each pair
-set channel [expr { ($core_urx - $core_llx - $count * $sram_width) / ($count / 2 + 1) }]
-utl::info FLW 933 "dispatch_macros: $count columns, channels [format %.2f $channel] um wide"
+# Share the free width between the channels: one west of every even column, and the east strip.
+# Odd columns face east (MY) and even ones west (R0); a last, unpaired column faces east too.
+set channels [expr { ($count + 1) / 2 + 1 }]
+set channel [expr { ($core_urx - $core_llx - $count * $sram_width) / $channels }]
+utl::info FLW 933 "dispatch_macros: $count columns, $channels channels [format %.2f $channel] um wide"
 set index 0
+set x $core_llx
 foreach column $columns {
-  set pair [expr { $index / 2 }]
-  if { $index % 2 } {
-    set x [expr { ceil(($x + $sram_width) / 0.054) * 0.054 }]
-  } else {
-    set x [expr { ceil(($core_llx + ($pair + 1) * $channel + $index * $sram_width) / 0.054) * 0.054 }]
+  if { $index % 2 == 0 } {
+    set x [expr { $x + $channel }]
   }
-  # West column of a pair faces west (R0), east column faces east (MY)
-  set orientation [expr { $index % 2 ? "MY" : "R0" }]
+  set x [expr { ceil($x / 0.054) * 0.054 }]
+  set orientation [expr { $index % 2 || $index == $count - 1 ? "MY" : "R0" }]
   set y $core_ury
   foreach inst $column {
     set height [expr { [[$inst getMaster] getHeight] / double($dbu) }]
@@ -88,6 +85,7 @@ foreach column $columns {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     set y [expr { $y - $gap }]
   }
+  set x [expr { $x + $sram_width }]
   incr index
 }
 

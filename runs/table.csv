@@ -1,0 +1,14 @@
+run,commit,lanes,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
+first_synthesis,3c85b59,8,trg_cluster,synthesis,,,,,,32972,18026,area with SRAMs; runs/first_synthesis.rst
+first_synthesis,a88e4e8,8,trg_dispatch,synthesis,,,,,,9054,26077,area with SRAMs
+first_synthesis,e9588ff,8,trg_top,synthesis,,,,,,6716,973,partitions as black boxes
+place_lanes8,3c85b59,8,trg_cluster,placement,0.035,0.000,0.015,,,37583,8014,cell area without SRAMs and taps
+place_lanes8,ac85b01,8,trg_dispatch,placement,0.052,0.000,0.025,,,11927,1766,
+place_lanes8,1f84b95,8,trg_top,placement,-0.046,-0.182,0.013,,,8960,1335,scan outputs across the die; runs/top_scan_pins.rst
+top_scan_pins,920e8d0,8,trg_top,placement,0.047,0.000,0.013,,,8817,1330,scan pins under each cluster on M7
+lanes10_old_outline,e9349b8,10,trg_cluster,placement,0.046,0.000,0.014,,,46782,9883,ten lanes in the eight-lane outline
+lanes10_old_outline,e9349b8,10,trg_dispatch,placement,0.058,0.000,0.025,,,11621,1788,
+lanes10_old_outline,e9349b8,10,trg_top,placement,-0.010,-0.010,0.013,,,8984,1332,
+lanes10_outlines,f49dbf5,10,trg_cluster,placement,0.047,0.000,0.018,0.0997,,46782,9874,223.88 x 179.82 um; runs/lanes10_outlines.rst
+lanes10_outlines,f49dbf5,10,trg_dispatch,placement,0.055,0.000,0.020,0.0997,,11715,1792,122.74 x 360.72 um
+lanes10_outlines,f49dbf5,10,trg_top,placement,0.033,0.000,0.013,0.0996,,9189,1353,608.31 x 371.52 um
