@@ -85,7 +85,7 @@ port delay S + D, input and output               622 ps             6.0 ns
 minimum port delay                               0 ps               0 ps
 ===============================================  =================  ====================
 
-In the functional mode, ``S`` is 300 ps and leaves ``D`` = 922 - 2 x 300 = 322 ps. A repeated wire at the slow corner, with a ``BUFx4_ASAP7_75t_SL`` every 85 um, takes about 0.8 ps/um (46 ps for the buffer and 20 ps for the wire), so 322 ps carries a signal about 400 um. The longest links between partitions in the floorplan (the floorplan document, section Top) are the issue buses of clusters 1 and 3 and the fire records of clusters 0 and 2, each about 200 um along the middle channel. The core reset and the idle flags run between one register of the top and every partition, which the placer can keep within about 300 um of each. Where one of the top's registers is the other side, the top gets the 622 ps for its clock-to-output and its wiring, and times the path itself with the partitions' Liberty views.
+In the functional mode, ``S`` is 300 ps and leaves ``D`` = 922 - 2 x 300 = 322 ps. A repeated wire at the slow corner, with a ``BUFx4_ASAP7_75t_SL`` every 85 um, takes about 0.8 ps/um (46 ps for the buffer and 20 ps for the wire), so 322 ps carries a signal about 400 um. The longest links between partitions in the floorplan (the floorplan document, section Top) are the issue buses of clusters 1 and 3 and the fire records of clusters 0 and 2, each about 230 um along the middle channel, past the width of one cluster. The core reset and the idle flags run between one register of the top and every partition, which the placer can keep within about 300 um of each. Where one of the top's registers is the other side, the top gets the 622 ps for its clock-to-output and its wiring, and times the path itself with the partitions' Liberty views.
 
 Each side's register offset from the mean is part of its own timing with propagated clocks, so the budget needs no allowance for skew. For hold, both minimum delays are 0 ps. An output then keeps its data for at least the 10 ps of hold uncertainty after the mean edge, while an input assumes only that its data do not change before that edge, so every boundary keeps 10 ps to spare and the top's wiring only adds to it. A partition input that feeds a port register directly needs about 20 ps of hold delay inside the partition.
 
