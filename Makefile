@@ -21,6 +21,9 @@ RTL := rtl/trg_pkg.sv $(filter-out rtl/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_trg_cluster ?= constraints/trg_cluster.func.sdc
 SDC_trg_dispatch ?= constraints/trg_dispatch.func.sdc
 SDC_trg_top ?= constraints/trg_top.func.sdc
+SHIFT_SDC_trg_cluster ?= constraints/trg_cluster.shift.sdc
+SHIFT_SDC_trg_dispatch ?= constraints/trg_dispatch.shift.sdc
+SHIFT_SDC_trg_top ?= constraints/trg_top.shift.sdc
 
 # Slow corner libraries for synthesis, standard cells before macros
 VTS := LVT RVT SLVT
@@ -120,13 +123,18 @@ image-$(1):
 	    $(OPENROAD_CMD) flow/scripts/save_image.tcl > $(BUILD)/$(1)/image.log 2>&1'
 
 flow-check-$(1):
-	@mkdir -p $(BUILD)/$(1)/check
+	@mkdir -p $(BUILD)/$(1)/check/shift
 	@LEVEL=$(1) ODB=$(BUILD)/$(1)/place.odb SDC=$(SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
 	  FIGURES=$(BUILD)/$(1)/check/figures.txt REPORT_DIR=$(BUILD)/$(1)/check \
 	  $(LAYPNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/flow_check.log 2>&1; \
 	  status=$$$$?; grep -E "^(pass|FAIL|note)" $(BUILD)/$(1)/check/flow_check.log; \
-	  if grep -E "WARNING STA-[0-9]+" $(BUILD)/$(1)/check/flow_check.log | grep -iE "not found|does nothing"; then \
-	    echo "FAIL  a constraint of $(SDC_$(1)) matches nothing"; exit 1; fi; exit $$$$status
+	  LEVEL=$(1) ODB=$(BUILD)/$(1)/place.odb SDC=$(SHIFT_SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	  FIGURES=$(BUILD)/$(1)/check/shift/figures.txt REPORT_DIR=$(BUILD)/$(1)/check/shift \
+	  $(LAYPNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/shift/flow_check.log 2>&1 || status=1; \
+	  grep -E "^FAIL" $(BUILD)/$(1)/check/shift/flow_check.log | sed 's/^FAIL /FAIL  shift:/'; \
+	  for log in $(BUILD)/$(1)/check/flow_check.log $(BUILD)/$(1)/check/shift/flow_check.log; do \
+	    if grep -E "WARNING STA-[0-9]+" $$$$log | grep -iE "not found|does nothing"; then \
+	      echo "FAIL  a constraint read in $$$$log matches nothing"; status=1; fi; done; exit $$$$status
 
 early-$(1):
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
