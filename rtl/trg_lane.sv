@@ -199,17 +199,21 @@ module trg_lane
   always_ff @(posedge clk) begin
     if (core_reset) begin
       word_10 <= 1'b0;
-      select_10 <= '0;
       evaluate_10 <= 1'b0;
       held_10 <= 1'b0;
       sweep_10 <= 1'b0;
     end else begin
       word_10 <= word_9;
-      select_10 <= (RULES_PER_LANE'(1) << rule_9) & {RULES_PER_LANE{read_9 | sweep_9}};
       evaluate_10 <= read_9 & ~hold_9;
       held_10 <= read_9 & hold_9;
       sweep_10 <= sweep_9;
     end
+  end
+
+  // Select the entry to write. The select has no reset of its own, which halves the
+  // reset load: read_9 and sweep_9 are reset, so it is 0 from the second reset cycle on.
+  always_ff @(posedge clk) begin
+    select_10 <= (RULES_PER_LANE'(1) << rule_9) & {RULES_PER_LANE{read_9 | sweep_9}};
   end
 
   // Take a rearm count of 0 as 1
