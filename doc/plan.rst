@@ -40,7 +40,7 @@ Edge   Level       Register
 14     top         fire port register, no logic behind it
 =====  ==========  ===================================================================
 
-The first fire leaves at edge 14 against the limit of 18 core cycles, which leaves four edges for transport registers that the floorplan may need. Edge 11 is the loop that cannot be pipelined, because a term of the same rule can arrive in the very next cycle and must read the state written by the one before. Everything that does not depend on the rule state (the compares, the tree word and the rule decode) is finished at edge 10, so the loop holds only the 64-entry read, the term update, the tree, the fire and rearm decision and the write through the entry's own clock gate.
+The first fire leaves at edge 14 against the limit of 18 core cycles, which leaves four edges for transport registers that the floorplan may need. Edge 11 is the loop that cannot be pipelined, because a term of the same rule can arrive in the very next cycle and must read the state written by the one before. Everything that does not depend on the rule state (the compares, the tree word and the rule decode) is finished at edge 10. The selected entry is also read at edge 10, one cycle early, and when the next word names the same rule the entry just written is forwarded in its place. The loop at edge 11 therefore starts from a two-way select and holds only the term update, the tree, the fire and rearm decision and the write through the entry's own clock gate.
 
 Partition links
 ---------------
