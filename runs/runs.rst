@@ -1,0 +1,29 @@
+Runs
+====
+
+``runs/table.csv`` has one row for each level of each run that decided something, and each such run has
+a short record beside it. The columns:
+
+============ ========================================================================================
+Column        Meaning
+============ ========================================================================================
+run           the record's name (``runs/NAME.rst``)
+commit        the commit the run was built from
+lanes         ``LANES`` of the package
+stage         the last stage reached
+wns_ns        worst setup slack at the slow corner, functional mode, placement parasitics
+tns_ns        total negative setup slack
+hold_ns       worst hold slack at the slow corner with ideal clocks (the clock tree is not built yet)
+overflow      final overflow of global placement
+drc           router violations (none before detailed routing)
+cells         instances without taps and fill (synthesized cells for a synthesis row)
+area_um2      standard-cell area without SRAMs and taps (with the SRAMs for a synthesis row)
+============ ========================================================================================
+
+Records
+-------
+
+- ``first_synthesis.rst``: cells by level at six, eight and ten lanes, the growth to placed cells, and
+  the choice of ten lanes.
+- ``top_scan_pins.rst``: the top's scan outputs crossed the die; each cluster's scan pins moved under it.
+- ``lanes10_outlines.rst``: the outlines derived again at ten lanes, and the placed figures.
