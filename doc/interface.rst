@@ -251,4 +251,4 @@ CONTROL.ENABLE written 1 while work is in flight       the enable waits (pending
 Latency and throughput
 ----------------------
 
-Without contention (enabled, empty ingress FIFO, nothing in flight, fire credits held), the first fire handle of an event whose shares are each one word is on fire_data at most 18 clk edges after the edge at which its ev_valid is sampled. With longer shares the fires wait until the cluster has seen the event's last word, because the last fire of each cluster carries the done mark, so each further word adds one edge. When every cluster's share is one word and each event fires at most once, the block takes one event at every edge.
+Without contention (enabled, empty ingress FIFO, nothing in flight, fire credits held), the first fire handle of an event whose shares are each one word is on fire_data at most 18 clk edges after the edge at which its ev_valid is sampled. With longer shares the first fire can wait until its cluster has seen the event's last word, because the last fire of each cluster carries the done mark. When every cluster's share is one word and each event fires at most once, the block takes one event at every edge.
