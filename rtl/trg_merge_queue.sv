@@ -17,51 +17,60 @@ module trg_merge_queue
   output logic [RECORD_W-1:0] head
 );
 
-  // Pointers wrap at MERGE_QUEUE_DEPTH, which is 8
+  // The head sits in its own register so that the merge starts from flops.
+  // The store behind it never holds more than MERGE_QUEUE_DEPTH - 1 records.
   localparam int POINTER_W = 3;
+  localparam int STORE_DEPTH = 2 ** POINTER_W;
 
-  logic [RECORD_W-1:0] entry [MERGE_QUEUE_DEPTH];
+  logic [RECORD_W-1:0] entry [STORE_DEPTH];
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
-  logic [POINTER_W:0] count;
-  logic [POINTER_W:0] count_next;
+  logic [POINTER_W-1:0] count;
+  logic head_free;
+  logic stored;
+  logic refill;
 
-  // Store arriving records
+  // Store every arriving record; a bypassed one is read back out at the same edge
   always_ff @(posedge clk) begin
     if (record_valid) begin
       entry[write_pointer] <= record;
     end
   end
 
-  // Count and pointers
-  always_comb begin
-    count_next = count;
-    if (record_valid && !pop) begin
-      count_next = count + 1'b1;
-    end else if (pop && !record_valid) begin
-      count_next = count - 1'b1;
+  assign head_free = !head_valid || pop;
+  assign stored = count != '0;
+  assign refill = head_free && (stored || record_valid);
+
+  // Load the head from the store, or straight from the cluster when it is empty
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head <= stored ? entry[read_pointer] : record;
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      head_valid <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      head_valid <= 1'b0;
     end else begin
+      if (head_free) begin
+        head_valid <= stored || record_valid;
+      end
       if (record_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (pop) begin
+      if (refill) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count_next;
-      head_valid <= count_next != 0;
+      if (record_valid && !refill) begin
+        count <= count + 1'b1;
+      end else if (refill && !record_valid) begin
+        count <= count - 1'b1;
+      end
     end
   end
-
-  assign head = entry[read_pointer];
 
   // Return one record credit for each pop
   always_ff @(posedge clk) begin
