@@ -17,10 +17,11 @@ module trg_merge_queue
   output logic [RECORD_W-1:0] head
 );
 
-  // The head sits in its own register so that the merge starts from flops.
-  // The store behind it never holds more than MERGE_QUEUE_DEPTH - 1 records.
+  // The head sits in its own register so that the merge starts from flops,
+  // and the store behind it holds the other records that the credits allow
+  localparam int STORE_DEPTH = MERGE_QUEUE_DEPTH - 1;
   localparam int POINTER_W = 3;
-  localparam int STORE_DEPTH = 2 ** POINTER_W;
+  localparam logic [POINTER_W-1:0] LAST_SLOT = POINTER_W'(STORE_DEPTH - 1);
 
   logic [RECORD_W-1:0] entry [STORE_DEPTH];
   logic [POINTER_W-1:0] write_pointer;
@@ -59,10 +60,10 @@ module trg_merge_queue
         head_valid <= stored || record_valid;
       end
       if (record_valid) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == LAST_SLOT) ? '0 : write_pointer + 1'b1;
       end
       if (refill) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == LAST_SLOT) ? '0 : read_pointer + 1'b1;
       end
       if (record_valid && !refill) begin
         count <= count + 1'b1;
