@@ -1,0 +1,6 @@
+# Simulator of the testbench runs outside sign-off (Poppy, four-state)
+
+POPPY ?= /usr/local/bin/poppy
+
+# Compile and run one test: $(1) file list, $(2) top, $(3) seed, $(4) plusargs, $(5) cache folder
+FOUR_STATE_RUN = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed $(3) --cache $(5) $(4)
