@@ -52,12 +52,19 @@ module trg_cluster
   logic [LANES-1:0] pop;
   logic collector_quiet;
 
+  logic reset;
+
+  // Register the core reset at the partition edge
+  always_ff @(posedge clk) begin
+    reset <= core_reset;
+  end
+
   // Scan is stitched in the layout
   assign scan_out = '0;
 
   // Register the issue bus at the west edge
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (reset) begin
       issue_valid_west <= 1'b0;
     end else begin
       issue_valid_west <= issue_valid;
@@ -71,7 +78,7 @@ module trg_cluster
   // Queue and admit
   trg_cluster_issue u_issue (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .word_valid(issue_valid_west),
     .word(issue_word_west),
     .lanes_room(&lane_room),
@@ -83,7 +90,7 @@ module trg_cluster
   );
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (reset) begin
       issue_credit <= 1'b0;
     end else begin
       issue_credit <= admit;
@@ -109,7 +116,7 @@ module trg_cluster
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     trg_lane u_lane (
       .clk(clk),
-      .core_reset(core_reset),
+      .core_reset(reset),
       .scan_en(scan_en),
       .admit(admit),
       .kind(kind),
@@ -134,7 +141,7 @@ module trg_cluster
 
   // Collect fires and ends
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (reset) begin
       record_credit_east <= 1'b0;
     end else begin
       record_credit_east <= record_credit;
@@ -143,7 +150,7 @@ module trg_cluster
 
   trg_collector u_collector (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .admit_end(admit_end),
     .seq(head_word[ISSUE_SEQ_LSB +: SEQ_W]),
     .end_room(end_room),
@@ -162,7 +169,7 @@ module trg_cluster
 
   // Report idle one cycle late, like every partition
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (reset) begin
       idle <= 1'b1;
     end else begin
       idle <= ~issue_valid_west & issue_quiet & (&lane_quiet) & collector_quiet;

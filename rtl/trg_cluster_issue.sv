@@ -75,6 +75,6 @@ module trg_cluster_issue
   assign quiet = ~queued;
 
   // Check the dispatch's credits
-  assert property (@(posedge clk) disable iff (core_reset) ~push | (count != COUNT_W'(ISSUE_QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) ~push | (count != COUNT_W'(ISSUE_QUEUE_DEPTH)));
 
 endmodule

@@ -182,7 +182,7 @@ module trg_collector
   assign quiet = ~end_valid & ~record_valid;
 
   // Check that admission kept a slot for every end
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     ~end_10 | ((end_write_pointer - end_read_pointer) != END_POINTER_W'(END_QUEUE_DEPTH)));
 
 endmodule

@@ -23,8 +23,8 @@ module trg_core_reset
 
   // Hold the reset after release
   // Counting edge 0 as the first edge that samples rst_n high, core_reset is
-  // low from edge RESET_HOLD_CYCLES + 2 (edge 14) on. Two pipeline registers
-  // in the top then end the reset at edge 16 in every partition.
+  // low from edge RESET_HOLD_CYCLES + 2 (edge 14) on. One more register in
+  // every level then ends the reset at edge 16 there.
   always_ff @(posedge clk) begin
     if (!released) begin
       hold_count <= '0;

@@ -62,9 +62,16 @@ module trg_dispatch
 
   logic [CLUSTERS-1:0] issue_busy;
 
+  logic reset;
+
+  // Register the core reset at the partition edge
+  always_ff @(posedge clk) begin
+    reset <= core_reset;
+  end
+
   // Register the run flag at the partition edge
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (reset) begin
       running <= 1'b0;
     end else begin
       running <= run;
@@ -74,7 +81,7 @@ module trg_dispatch
   // Ingress FIFO
   trg_ingress u_ingress (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .ev_valid(ev_valid),
     .ev_data(ev_data),
     .pop(pop),
@@ -85,7 +92,7 @@ module trg_dispatch
   // Head lookup and list walker
   trg_walker u_walker (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .run(running),
     .head_valid(head_valid),
     .head_event(head_event),
@@ -107,7 +114,7 @@ module trg_dispatch
   // Table writes and sweep
   trg_dispatch_command u_command (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(reset),
     .sweep_start(sweep_start),
     .table_valid(table_valid),
     .table_select(table_select),
@@ -135,7 +142,7 @@ module trg_dispatch
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_issue
     trg_dispatch_issue u_issue (
       .clk(clk),
-      .core_reset(core_reset),
+      .core_reset(reset),
       .request_valid(walk_valid[c] || command_valid[c]),
       .request_read(walk_valid[c]),
       .request_address(walk_address[c]),
@@ -158,7 +165,7 @@ module trg_dispatch
   // Idle from the walker to the issue registers; a command on the inputs
   // counts at once, so idle falls at the edge that follows it
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (reset) begin
       idle <= 1'b1;
     end else begin
       idle <= !(walker_busy || command_busy || issue_busy != '0 || table_valid || sweep_start);

@@ -121,6 +121,6 @@ module trg_fire_fifo
   assign room = free != '0;
 
   // Check that admission kept a slot for every fire
-  assert property (@(posedge clk) disable iff (core_reset) ~fire | ~|(slot_valid & write_pointer));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) ~fire | ~|(slot_valid & write_pointer));
 
 endmodule

@@ -92,7 +92,8 @@ module trg_top
     .fabric_reset(fabric_reset)
   );
 
-  // Stage the core reset once for every level, so all leave reset at edge 16
+  // Stage the core reset once in every level, so all leave reset at edge 16;
+  // the partitions take core_reset straight from its register and stage it at their edge
   always_ff @(posedge clk) begin
     reset <= core_reset;
   end
@@ -115,7 +116,7 @@ module trg_top
   // Dispatch
   trg_dispatch u_dispatch (
     .clk(clk),
-    .core_reset(reset),
+    .core_reset(core_reset),
     .scan_en(scan_en),
     .scan_in(scan_in[DISPATCH_SCAN_LSB +: SCAN_DISPATCH_CHAINS]),
     .scan_out(scan_out[DISPATCH_SCAN_LSB +: SCAN_DISPATCH_CHAINS]),
@@ -141,7 +142,7 @@ module trg_top
 
   trg_cluster u_cluster_0 (
     .clk(clk),
-    .core_reset(reset),
+    .core_reset(core_reset),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CLUSTER_CHAINS*0 +: SCAN_CLUSTER_CHAINS]),
     .scan_out(scan_out[SCAN_CLUSTER_CHAINS*0 +: SCAN_CLUSTER_CHAINS]),
@@ -156,7 +157,7 @@ module trg_top
 
   trg_cluster u_cluster_1 (
     .clk(clk),
-    .core_reset(reset),
+    .core_reset(core_reset),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CLUSTER_CHAINS*1 +: SCAN_CLUSTER_CHAINS]),
     .scan_out(scan_out[SCAN_CLUSTER_CHAINS*1 +: SCAN_CLUSTER_CHAINS]),
@@ -171,7 +172,7 @@ module trg_top
 
   trg_cluster u_cluster_2 (
     .clk(clk),
-    .core_reset(reset),
+    .core_reset(core_reset),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CLUSTER_CHAINS*2 +: SCAN_CLUSTER_CHAINS]),
     .scan_out(scan_out[SCAN_CLUSTER_CHAINS*2 +: SCAN_CLUSTER_CHAINS]),
@@ -186,7 +187,7 @@ module trg_top
 
   trg_cluster u_cluster_3 (
     .clk(clk),
-    .core_reset(reset),
+    .core_reset(core_reset),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CLUSTER_CHAINS*3 +: SCAN_CLUSTER_CHAINS]),
     .scan_out(scan_out[SCAN_CLUSTER_CHAINS*3 +: SCAN_CLUSTER_CHAINS]),
