@@ -18,84 +18,84 @@ The run names refer to the testbench runs in ``design.json`` and the directed ca
      - A 12-word share in cluster 0, lane 1 fires on every word while lane 0's only entry is in the last word. Lane 1's fire FIFO fills, admission stops, lane 0 never sees the last word, and the collector waits for ever.
      - serious FI
      - A share is at most 16 words (4-bit count) and every lane fire FO holds 16 fires plus the words in flight.
-     - TEST_1
+     - runs ``shares`` and ``backpressure``
    * - 2
      - A band rule, term 0 "value at least 100" AND term 1 "value below 110", on one feature. The value jumps from 95 to 120 and the rule fires for a band the value never entered.
      - serious
      - A hold bit in each lane entry. A held entry updates only its term bit, and software holds every entry of a rule in one share except the last.
-     - TEST_2
+     - run ``rules``
    * - 3
      - Every share is one word and each event fires once in cluster 0. A separate done record halves the event rate.
      - serious
      - The event's last fire carries the done mark, a bare done comes only from a cluster with no fire, and the merge pops the bare dones of the same event in the cycle it sends a fire.
-     - TEST_3
+     - run ``workload`` (``FIGURE event_interval_cycles``)
    * - 4
      - A status read while rst_n is low waits for an acknowledge that the reset core never gives; an enable acknowledged just before a core reset runs again after it.
      - serious
      - The core reset is synchronized into hclk, every core transfer gets ERROR while it is set, a waiting one ends with ERROR, and the handshake is four-phase with each side waiting to see the other low after a reset.
-     - TEST_4
+     - runs ``core_reset`` and ``fabric_reset``
    * - 5
      - Credits given again at each enable overflow the ingress FIFO; the walker pops while disabled; the walker runs during the sweep and a rule updated in it is wiped.
      - serious
      - 16 credits only after a core reset; while disabled the walker takes no event; idle means empty from the walker to the fire port; the walker starts after the sweep.
-     - TEST_5
+     - runs ``reconfigure`` and ``random``
    * - 6
      - The fire credit counter stays in reset for the synchronizer's cycles after rst_n rises, so a credit returned in the first cycle is lost and the block stops.
      - serious
      - The interface specification gives the exact edge at which the core reset ends at the ports; both links ignore transfers before it, and the partners hold off until then.
-     - TEST_6
+     - run ``core_reset``
    * - 7
      - Cells at eight lanes come to about 165,000 placed, so the size rule picks ten lanes, which no longer fit the fixed floorplan.
      - serious
      - Outlines are derived from LANES and the synthesized areas at 62% and about 1.6 to 1.
-     - RUN_7
+     - first synthesis and the outlines at ten lanes (``runs/first_synthesis.rst``, ``runs/lanes10_outlines.rst``)
    * - 8
      - A 6-bit word count cannot describe a full lane.
      - minor
      - Superseded by item 1: words minus one, at most 16; an empty share points at the all-zero word 0.
-     - TEST_8
+     - runs ``shares`` and ``errors``
    * - 9
      - A threshold write (128 data bits and its address) does not fit one issue-bus beat.
      - minor
      - Two beats of 64 bits into a holding register in the cluster; a core reset between the beats writes nothing.
-     - TEST_9
+     - run ``table_reset``
    * - 10
      - The dependency SRAM groups cannot sit level with their clusters.
      - minor
      - Superseded by R2: the SRAMs stand upright, and the groups are placed from the derived floorplan.
-     - RUN_10
+     - the placed dispatch (``runs/lanes10_outlines.rst``); its issue path lengths are not yet reported
    * - 11
      - The top's 2.0% IR share over the dispatch fails with point-fed bumps 50 um apart (about 2.9% estimated).
      - minor
      - Each bump is fed over its footprint and the bump pitch is chosen for the top's share.
-     - RUN_11
+     - sign-off's ir check at the top with the bump sources stated; not yet run, because the top is not routed
    * - R1
      - No fire credits; event 0 fires once in cluster 0, then 200 one-word events fire nothing. Bare dones fill the merge queues and the next one is lost, so a cluster falls one event out of step.
      - serious
      - An event-end queue in each cluster; an event's last word is admitted only when that queue has room for its end and for all ends already admitted.
-     - TEST_R1
+     - run ``backpressure``
    * - R2
      - The plan turns the SRAMs by 90 degrees, which a FinFET process cannot make; upright, a 256x128 SRAM (84 um) does not fit a cluster 80 um high.
      - serious
      - Only R0, R180, MX and MY are allowed. The cluster, dispatch and die outlines are derived again from upright SRAMs.
-     - RUN_R2
+     - the floorplan check on every placed level, which fails on an SRAM turned by 90 degrees (``tests/cases/check_floorplan/sram_r90.def``)
    * - R3
      - Fire credits run out with words queued; software disables and enables at once; the sweep clears a rule, then an old word writes it again, so the next session starts with old state.
      - serious
      - An enable stays pending until the block is idle from the walker to the fire port, then the sweep runs and the walker starts.
-     - TEST_R3
+     - run ``backpressure``
    * - R4
      - rst_n is asynchronous, so the block and a partner can leave reset one edge apart and the first credit is lost.
      - serious
      - Each side takes transfers as soon as its own reset ends and sends its first credit or transfer two edges later.
-     - TEST_R4
+     - run ``core_reset``
    * - R5
      - rst_n low for two core cycles falls between two hclk edges; the fabric side never sees it and the handshake waits for ever.
      - serious
      - The core reset is held for at least 16 clk periods, longer than four hclk periods, so the hclk domain always sees it.
-     - TEST_R5
+     - run ``core_reset``
    * - R6
      - An AHB write in the first cycle after hresetn rises is taken while the slave is still in reset and silently lost.
      - minor
      - The address phase is captured in registers that the fabric reset does not clear, and hreadyout stays low until the slave leaves reset and serves it.
-     - TEST_R6
+     - run ``fabric_reset``
