@@ -80,7 +80,7 @@ FLOW_INPUTS = flow/common.mk flow/floorplan.mk flow/$(1)/config.mk $(COMMON_SCRI
 COMMON_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl dont_use.tcl write_def.tcl)
 LEVEL_SCRIPTS_trg_cluster := $(addprefix flow/scripts/,cluster_macros.tcl cluster_pins.tcl pdn_partition.tcl)
 LEVEL_SCRIPTS_trg_dispatch := $(addprefix flow/scripts/,dispatch_macros.tcl dispatch_pins.tcl pdn_partition.tcl)
-LEVEL_SCRIPTS_trg_top := $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl pdn_top.tcl)
+LEVEL_SCRIPTS_trg_top := $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl top_regions.tcl pdn_top.tcl)
 
 # The top reads the placed partitions' abstracts
 ABSTRACT_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)

@@ -27,7 +27,7 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/scan_swap.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -27,3 +27,4 @@ Records
   the choice of ten lanes.
 - ``top_scan_pins.rst``: the top's scan outputs crossed the die; each cluster's scan pins moved under it.
 - ``lanes10_outlines.rst``: the outlines derived again at ten lanes, and the placed figures.
+- ``scan_stitch_order.rst``: chains stitched after placement, chain ends next to their pins, port regions.

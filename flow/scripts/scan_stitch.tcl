@@ -2,6 +2,7 @@
 
 # TRG_SCAN_CHAINS lists each clock domain with its scan port bits, as clk:0-7 or hclk:35.
 # A flop belongs to the clock port that its CLK pin reaches back through buffers and clock gates.
+# This runs after global placement with the pins in place, so the chains follow the final neighbourhoods.
 set block [ord::get_db_block]
 
 proc clock_source { iterm } {
@@ -36,6 +37,26 @@ proc clock_source { iterm } {
     set net [$next getNet]
   }
   return ""
+}
+
+proc nearest { members bterm avoid_first_stage } {
+  set box [$bterm getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best ""
+  set best_distance 0
+  foreach inst $members {
+    if { $avoid_first_stage && [string match *stage1* [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # Group the scan flops by clock domain
@@ -87,45 +108,71 @@ foreach entry $::env(TRG_SCAN_CHAINS) {
     }
     set members [lmap item $stripe { lindex $item 2 }]
 
-    # Keep a synchronizer's first stage off the end of a chain
-    if { [llength $members] > 1 && [string match *stage1* [[lindex $members end] getName]] } {
-      set members [linsert [lrange $members 0 end-2] end [lindex $members end] [lindex $members end-1]]
-    }
-
-    # Connect scan_in, the flops, and scan_out
+    # Start each chain at the flop nearest its scan_in pin and end it at the one nearest its scan_out pin,
+    # so the port paths stay short; a synchronizer's first stage never ends a chain
     set bit [expr { $first + $chain }]
+    set tail [nearest $members [port_net $block "scan_out\[$bit\]"] 1]
+    set members [lsearch -all -inline -not -exact $members $tail]
+    set head [nearest $members [port_net $block "scan_in\[$bit\]"] 0]
+    set members [concat [list $head] [lsearch -all -inline -not -exact $members $head] [list $tail]]
+
+    # Start the chain behind scan_in's port buffer, if the flow has put one there
     set in_port [port_net $block "scan_in\[$bit\]"]
     set previous [$in_port getNet]
     if { $previous eq "NULL" } {
       set previous [odb::dbNet_create $block "scan_in\[$bit\]"]
       $in_port connect $previous
     }
+    set loads {}
+    foreach iterm [$previous getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "A"
+         && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      set output [[[lindex $loads 0] getInst] findITerm Y]
+      if { [$output getNet] ne "NULL" } {
+        set previous [$output getNet]
+      }
+    }
+
+    # Chain the flops
     foreach inst $members {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+
+    # End on scan_out, through its port buffer if there is one; remove the tie cell that held it
     set out_port [port_net $block "scan_out\[$bit\]"]
-    set old [$out_port getNet]
-    if { $old ne "NULL" } {
-      $out_port disconnect
-      # Remove the tie cell that held the unstitched output
-      set loads 0
-      foreach iterm [$old getITerms] {
-        if { [$iterm isInputSignal] } { incr loads }
-      }
-      if { $loads == 0 && [llength [$old getBTerms]] == 0 } {
-        foreach iterm [$old getITerms] {
-          set driver [$iterm getInst]
-          if { [string match TIE* [[$driver getMaster] getName]] } {
-            odb::dbInst_destroy $driver
-          }
+    set held [$out_port getNet]
+    set sink $out_port
+    if { $held ne "NULL" } {
+      foreach iterm [$held getITerms] {
+        if { [$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+          set sink [[$iterm getInst] findITerm A]
+          set held [$sink getNet]
         }
-        odb::dbNet_destroy $old
       }
     }
-    $out_port connect $previous
+    $sink disconnect
+    $sink connect $previous
+    if { $held ne "NULL" } {
+      set readers 0
+      foreach iterm [$held getITerms] {
+        if { [$iterm isInputSignal] } { incr readers }
+      }
+      if { $readers == 0 && [llength [$held getBTerms]] == 0 } {
+        foreach iterm [$held getITerms] {
+          if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        odb::dbNet_destroy $held
+      }
+    }
     utl::info FLW 913 "scan_stitch: chain $bit on $clock has [llength $members] flops"
   }
 }

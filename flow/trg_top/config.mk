@@ -29,3 +29,6 @@ export PLACE_DENSITY ?= 0.60
 
 # Scan: the top's own chains, three on clk and one on hclk
 export TRG_SCAN_CHAINS = clk:34-36 hclk:37
+
+# Port registers next to their pins
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/top_regions.tcl
