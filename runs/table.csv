@@ -13,6 +13,6 @@ lanes10_outlines,f49dbf5,10,trg_cluster,placement,0.047,0.000,0.018,0.0997,,4678
 lanes10_outlines,f49dbf5,10,trg_dispatch,placement,0.055,0.000,0.020,0.0997,,11715,1792,122.74 x 360.72 um
 lanes10_outlines,f49dbf5,10,trg_top,placement,0.033,0.000,0.013,0.0996,,9189,1353,608.31 x 371.52 um
 scan_stitch_order,412d648,10,trg_top,placement,-0.142,-0.547,,,,,,chains stitched after placement with pins; ends anywhere
-scan_stitch_order,HEAD,10,trg_cluster,placement,0.042,0.000,0.007,0.0984,,46720,9821,chain ends nearest their pins
-scan_stitch_order,HEAD,10,trg_dispatch,placement,0.056,0.000,0.023,0.0991,,12368,1812,
-scan_stitch_order,HEAD,10,trg_top,placement,0.026,0.000,0.004,0.0991,,9247,1360,fire and event port regions
+scan_stitch_order,571d8c8,10,trg_cluster,placement,0.042,0.000,0.007,0.0984,,46720,9821,chain ends nearest their pins
+scan_stitch_order,571d8c8,10,trg_dispatch,placement,0.056,0.000,0.023,0.0991,,12368,1812,
+scan_stitch_order,571d8c8,10,trg_top,placement,0.026,0.000,0.004,0.0991,,9247,1360,fire and event port regions
