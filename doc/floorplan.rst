@@ -86,14 +86,14 @@ Top
 ============================ =================== ==================================================
 Region                        Width x height      Contents
 ============================ =================== ==================================================
-West strip                    10.80 x 371.52      event port registers, next to their pins
+West strip                    10.80 x 371.52      event port, in a region of 80 um beside its pins
 AHB region                    122.74 x 10.80      AHB-Lite slave, register map, handshake, resets
 Dispatch                      122.74 x 360.72     partition, above the AHB region
 Spine channel                 11.88 x 371.52      clock spine from the clk pin on the south edge
 Clusters 0 and 1 (north row)  2 x 223.88 x 179.82 R0, SRAM row along the north edge
-Middle channel                447.77 x 11.88      issue buses of clusters 1 and 3, fire streams of 0 and 2
+Middle channel                447.77 x 11.88      issue buses of clusters 1 and 3, fire streams, merge queues
 Clusters 2 and 3 (south row)  2 x 223.88 x 179.82 MX, SRAM row along the south edge
-East strip                    15.12 x 371.52      merge queues, merge, fire port registers at the north end
+East strip                    15.12 x 371.52      fire port at the north end, in a region of 60 um
 ============================ =================== ==================================================
 
 The die is 608.31 x 371.52 um, 1.64 to 1. Both channels are 11.88 um wide. The top routes M1 to M7 and
@@ -105,6 +105,11 @@ edge, and AHB-Lite, resets and the scan pins of the dispatch and the top are on 
 dispatch. Each cluster's scan pins are on the south edge under its column, on M7, so that a chain runs
 straight north to the cluster (``runs/top_scan_pins.rst``). clk is on the south edge in the middle of the
 spine channel.
+
+The placer puts the merge queues in the middle channel, next to the clusters' fire record pins, and not in
+the east strip: each queue then takes its cluster's records over a short wire, and only the merged stream
+of 32 bits runs to the fire port. The fire port and the event port are held in regions next to their pins
+(``flow/scripts/top_regions.tcl``), so that the late change moves pins and a few registers only.
 
 Power grid
 ----------
