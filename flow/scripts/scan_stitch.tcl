@@ -91,7 +91,8 @@ foreach entry $::env(TRG_SCAN_CHAINS) {
   }
   set chain_count [expr { $last - $first + 1 }]
 
-  # Order the flops in vertical stripes, snaking along y within each stripe
+  # Order the flops in vertical stripes, snaking along y within each stripe, and give the stripes to the
+  # chains from west to east in the order of their scan_in pins
   set flops {}
   foreach inst [dict get $domains $clock] {
     lassign [$inst getLocation] x y
@@ -99,6 +100,12 @@ foreach entry $::env(TRG_SCAN_CHAINS) {
   }
   set flops [lsort -real -index 0 $flops]
   set total [llength $flops]
+  set bits {}
+  for { set bit $first } { $bit <= $last } { incr bit } {
+    set box [[port_net $block "scan_in\[$bit\]"] getBBox]
+    lappend bits [list $bit [expr { [$box xMin] + [$box xMax] }]]
+  }
+  set bits [lmap item [lsort -real -index 1 $bits] { lindex $item 0 }]
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set from [expr { $chain * $total / $chain_count }]
     set to [expr { ($chain + 1) * $total / $chain_count - 1 }]
@@ -107,10 +114,10 @@ foreach entry $::env(TRG_SCAN_CHAINS) {
       set stripe [lreverse $stripe]
     }
     set members [lmap item $stripe { lindex $item 2 }]
+    set bit [lindex $bits $chain]
 
     # Start each chain at the flop nearest its scan_in pin and end it at the one nearest its scan_out pin,
     # so the port paths stay short; a synchronizer's first stage never ends a chain
-    set bit [expr { $first + $chain }]
     set tail [nearest $members [port_net $block "scan_out\[$bit\]"] 1]
     set members [lsearch -all -inline -not -exact $members $tail]
     set head [nearest $members [port_net $block "scan_in\[$bit\]"] 0]

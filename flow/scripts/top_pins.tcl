@@ -23,7 +23,7 @@ set_io_pin_constraint -region right:[expr { $height - 60 }]-[expr { $height - 2 
 set_io_pin_constraint -group -order -pin_names [port_names { fire_data }]
 set chains_per_cluster 8
 set south [port_names { h* rst_n scan_en }]
-for { set bit [expr { 4 * $chains_per_cluster }] } { $bit < [llength [get_ports scan_in*]] } { incr bit } {
+for { set bit [expr { 4 * $chains_per_cluster }] } { $bit < [llength [get_ports scan_in*]] - 2 } { incr bit } {
   lappend south "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 set_io_pin_constraint -region bottom:[expr { $::env(WEST_STRIP) + 2 }]-[expr { $dispatch_east - 2 }] -pin_names $south
@@ -40,6 +40,17 @@ for { set bit 0 } { $bit < 4 * $chains_per_cluster } { incr bit } {
   place_pin -pin_name "scan_in\[$bit\]" -layer M7 -location [list $in_x 0] -force_to_die_boundary
   place_pin -pin_name "scan_out\[$bit\]" -layer M7 -location [list $out_x 0] -force_to_die_boundary
 }
+
+# Put the pins of the top's last two core chains, which take the merge queues and the fire port, under the
+# clusters' columns like theirs
+set fabric_chain [expr { [llength [get_ports scan_in*]] - 1 }]
+foreach bit [list [expr { $fabric_chain - 2 }] [expr { $fabric_chain - 1 }]] offset { 0.45 0.70 } {
+  set x [expr { $west_column + $offset * 2 * $::env(CLUSTER_WIDTH) }]
+  place_pin -pin_name "scan_in\[$bit\]" -layer M7 -location [list $x 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$bit\]" -layer M7 -location [list [expr { $x + 2.0 }] 0] -force_to_die_boundary
+}
+set_io_pin_constraint -region bottom:[expr { $::env(WEST_STRIP) + 2 }]-[expr { $dispatch_east - 2 }] \
+  -pin_names [list "scan_in\[$fabric_chain\]" "scan_out\[$fabric_chain\]"]
 
 # Put clk in the middle of the spine channel
 place_pin -pin_name clk -layer M5 -location [list [expr { $dispatch_east + $::env(CHANNEL) / 2.0 }] 0] -force_to_die_boundary
