@@ -101,9 +101,10 @@ crosses a partition only on M7, which is vertical, so every east-west wire of th
 channel. At its west end that is the four issue buses (165 bits each at ten lanes, 660 wires); past the
 western clusters' pins it is two issue buses and two fire streams, about 400 wires, against some 740
 horizontal tracks on M2, M4 and M6. Events enter on the west edge at the dispatch's mid-height, fires leave at the north end of the east
-edge, and AHB-Lite, resets and the scan pins of the dispatch and the top are on the south edge under the
-dispatch. Each cluster's scan pins are on the south edge under its column, on M7, so that a chain runs
-straight north to the cluster (``runs/top_scan_pins.rst``). clk is on the south edge in the middle of the
+edge, and AHB-Lite, resets and the scan pins of the dispatch and of the top's first core chain and fabric
+chain are on the south edge under the dispatch. Each cluster's scan pins are on the south edge under its
+column, on M7, so that a chain runs straight north to the cluster (``runs/top_scan_pins.rst``), and so are
+those of the top's two chains over the merge queues and the fire port. clk is on the south edge in the middle of the
 spine channel.
 
 The placer puts the merge queues in the middle channel, next to the clusters' fire record pins, and not in

@@ -39,6 +39,8 @@ Fire port registers, x (um)              99 to 534    143 to 542    not read    
 
 The partitions, restitched the same way, keep their slack (cluster +0.042 ns, dispatch +0.056 ns).
 
-The top's own three core chains still end under the dispatch, so the chain over the merge queues
-crosses the die (``scan_in[36]`` to a merge queue entry, +31 ps). Their pins could stand under their
-stripes as the clusters' do.
+The top's own core chains first all had their pins under the dispatch, so the chain over the merge queues
+crossed the die (``scan_in[36]`` to a merge queue entry, +31 ps). The stripes now go to the chains in the
+order of their ``scan_in`` pins, and the pins of the two eastern chains stand under the clusters' columns
+on M7; that path left the top's worst list, and the top's worst slack is +0.030 ns (``u_cluster_1`` to
+``scan_out[8]``).

@@ -16,3 +16,4 @@ scan_stitch_order,412d648,10,trg_top,placement,-0.142,-0.547,,,,,,chains stitche
 scan_stitch_order,571d8c8,10,trg_cluster,placement,0.042,0.000,0.007,0.0984,,46720,9821,chain ends nearest their pins
 scan_stitch_order,571d8c8,10,trg_dispatch,placement,0.056,0.000,0.023,0.0991,,12368,1812,
 scan_stitch_order,571d8c8,10,trg_top,placement,0.026,0.000,0.004,0.0991,,9247,1360,fire and event port regions
+scan_stitch_order,5aff16b,10,trg_top,placement,0.030,0.000,0.005,0.0919,,9390,1367,eastern top chains' pins under the clusters
