@@ -34,6 +34,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 # Memories
+# The dispatch's head SRAM, simulated where the top's bench instantiates the dispatch
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]

@@ -42,6 +42,11 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# The cluster's tree SRAM, simulated where the top's bench instantiates the clusters
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
