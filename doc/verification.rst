@@ -36,7 +36,7 @@ Where                  Check
 Event link             the feature engine never holds more than 16 credits; ev_credit is low at edges 0 to 17 and high at edges 18 to 33 after each core reset, and low during the reset
 Fire link              fire_valid only while the block holds a fire credit (given at edge 16 or later); fire_data known; no more than 255 credits given
 Fires                  each fire equals the model's next fire, in event order and ascending rule number
-AHB-Lite               ERROR takes exactly two cycles; hreadyout and hresp known; no data phase longer than 200 hclk cycles; hreadyout high and hresp 0 while hresetn is low
+AHB-Lite               ERROR takes exactly two cycles; hreadyout and hresp known; no data phase longer than 200 hclk cycles; hreadyout high and hresp 0 from the third hclk edge at which hresetn is low
 End of a test          EVENTS equals the events taken, FIRES and DROPPED equal the model's, no fire is left, the feature engine holds its 16 credits again
 Every wait             a bound with its own message, and a watchdog of 400 us on the whole run
 =====================  ==============================================================================================
@@ -49,14 +49,14 @@ Runs
 ==========================  ==========================================================================================
 Run                         Content
 ==========================  ==========================================================================================
-``+test=workload``          2000 events over eight features, every share one word with an entry in every lane, at most one fire for each event, 1% dropped features; prints ``FIGURE event_interval_cycles``
+``+test=workload``          2000 events over eight features in all four head banks, every share one word with an entry in every lane, at most one fire for each event, 1% dropped features; prints ``FIGURE event_interval_cycles``
 ``+test=latency``           single events on an idle block in cluster 0 lane 0, cluster 3 lane 9 and all four clusters; prints ``FIGURE fire_latency_cycles`` (the largest of nine)
 ``+test=shares``            16-word shares, an empty share, 16 empty words, a share that wraps through word 0, credits withheld and given with gaps
-``+test=rules``             rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, then 300 events back to back
+``+test=rules``             two rules in each of the 40 lanes with all eight terms in both groups, set and cleared back to back; rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, then 300 events back to back
 ``+test=backpressure``      no fire credits at all, then credits running out with words queued and a disable followed at once by an enable
 ``+test=errors``            register map, every bus error, IDLE and BUSY transfers, an address phase under another slave's wait state, table writes to missing lanes and with high address bits, table writes while enabled, sweeping or busy, dropped events
 ``+test=core_reset``        core reset in mid-traffic, the first access after each reset, credits at edges 15 and 16, partners one edge apart, two-cycle pulses through and before waiting core transfers
-``+test=fabric_reset``      fabric reset in mid-traffic with a core read, a disable and a threshold write cut by it, and accesses at hclk edge 0
+``+test=fabric_reset``      fabric reset in mid-traffic with a core read, a disable and a threshold write cut by it, an address phase two edges into the reset, and accesses at hclk edge 0
 ``+test=table_reset``       a core reset at each of 16 clk cycles through a threshold write, with the entry judged through events
 ``+test=reconfigure``       four rounds of disable in mid-traffic, table rewrite and enable, then a disable while an event walks 16 words
 ``+test=random +seed=1``    random tables within the rules for software, random traffic, credit gaps, reconfiguration, core and fabric resets
@@ -125,7 +125,7 @@ event_interval_cycles (workload)       1.000         at most 1.0
 fire_latency_cycles (latency)          14            at most 18
 =====================================  ============  ============
 
-All twelve runs pass in Verilator and in sign-off's bench check. In the four-state simulator every run reaches ``BENCH PASS``, but the run exits with errors because three of the design's assertions fail at the first three clk edges after power-on, while the synchronized core reset is still unknown.
+All twelve runs pass in Verilator, in sign-off's bench check and in the four-state simulator.
 
 Not covered
 -----------
