@@ -1,0 +1,31 @@
+# Project checks of what sign-off does not measure
+
+BUILD ?= build
+PYTHON ?= python3
+CHECKS := $(BUILD)/checks
+CHECK_STAGE ?= place
+CHECK_LEVELS := trg_top trg_dispatch trg_cluster
+CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE).v)
+CASES := tests/cases
+
+.PHONY: checks checks-bad-input
+.PHONY: check-slvt-share check-slvt-share-bad-input
+
+checks: check-slvt-share
+checks-bad-input: check-slvt-share-bad-input
+
+# Expect a check to fail on its bad input with its message: $(1) name, $(2) command, $(3) message
+define expect_failure
+	@mkdir -p $(CHECKS)
+	@if $(2) > $(CHECKS)/$(1)_bad_input.log 2>&1; then \
+	  echo "FAIL  $(1) passed its bad input"; exit 1; fi
+	@grep -E "$(3)" $(CHECKS)/$(1)_bad_input.log || { echo "FAIL  $(1) failed without its message"; exit 1; }
+	@echo "pass  $(1) fails on its bad input"
+endef
+
+# SLVT share of every standard cell, each cluster copy counted
+check-slvt-share:
+	$(PYTHON) scripts/check_slvt_share.py $(CHECK_NETLISTS)
+
+check-slvt-share-bad-input:
+	$(call expect_failure,slvt_share,$(PYTHON) scripts/check_slvt_share.py $(CASES)/check_slvt_share/slvt_heavy.v,^FAIL  slvt_share 66.7%)
