@@ -9,10 +9,10 @@ CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE
 CASES := tests/cases
 
 .PHONY: checks checks-bad-input
-.PHONY: check-slvt-share check-slvt-share-bad-input
+.PHONY: check-slvt-share check-slvt-share-bad-input check-cell-count check-cell-count-bad-input
 
-checks: check-slvt-share
-checks-bad-input: check-slvt-share-bad-input
+checks: check-slvt-share check-cell-count
+checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input
 
 # Expect a check to fail on its bad input with its message: $(1) name, $(2) command, $(3) message
 define expect_failure
@@ -29,3 +29,10 @@ check-slvt-share:
 
 check-slvt-share-bad-input:
 	$(call expect_failure,slvt_share,$(PYTHON) scripts/check_slvt_share.py $(CASES)/check_slvt_share/slvt_heavy.v,^FAIL  slvt_share 66.7%)
+
+# Placed cells of the block against the LANES rule
+check-cell-count:
+	$(PYTHON) scripts/check_cell_count.py $(CHECK_NETLISTS)
+
+check-cell-count-bad-input:
+	$(call expect_failure,cell_count,$(PYTHON) scripts/check_cell_count.py --package $(CASES)/check_cell_count/trg_pkg.sv $(CASES)/check_cell_count/small_block.v,^FAIL  cell_count .* LANES = 9 would come nearer)

@@ -1,0 +1,3 @@
+package trg_pkg;
+  localparam int LANES = 8;
+endpackage
