@@ -10,9 +10,10 @@ CASES := tests/cases
 
 .PHONY: checks checks-bad-input
 .PHONY: check-slvt-share check-slvt-share-bad-input check-cell-count check-cell-count-bad-input
+.PHONY: check-top-channels check-top-channels-bad-input
 
-checks: check-slvt-share check-cell-count
-checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input
+checks: check-slvt-share check-cell-count check-top-channels
+checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input check-top-channels-bad-input
 
 # Expect a check to fail on its bad input with its message: $(1) name, $(2) command, $(3) message
 define expect_failure
@@ -36,3 +37,12 @@ check-cell-count:
 
 check-cell-count-bad-input:
 	$(call expect_failure,cell_count,$(PYTHON) scripts/check_cell_count.py --package $(CASES)/check_cell_count/trg_pkg.sv $(CASES)/check_cell_count/small_block.v,^FAIL  cell_count .* LANES = 9 would come nearer)
+
+# Channels between the top's partitions, measured from its placement
+PARTITION_LEFS = $(BUILD)/trg_cluster/abstract/trg_cluster.lef $(BUILD)/trg_dispatch/abstract/trg_dispatch.lef
+
+check-top-channels:
+	$(PYTHON) scripts/check_top_channels.py --lef $(PARTITION_LEFS) -- $(BUILD)/trg_top/$(CHECK_STAGE).def
+
+check-top-channels-bad-input:
+	$(call expect_failure,top_channels,$(PYTHON) scripts/check_top_channels.py --lef $(CASES)/check_top_channels/partitions.lef -- $(CASES)/check_top_channels/wide_channel.def,^FAIL  top_channels widest of 4 channels 28.08 um)
