@@ -62,7 +62,7 @@ synth-$(1):
 	@mkdir -p $(BUILD)/$(1)/synth
 	@$(STAGE) --stamp $(BUILD)/$(1)/synth.stamp \
 	  --inputs $(RTL) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SDC_$(1)) \
-	  --value "$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES_$(1))" --value "$$$$($(GATESYN) --version)" \
+	  --value "$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES_$(1))" --value "$$$$($(SYNTH_VERSION))" \
 	  --outputs $(BUILD)/$(1)/synth/synth.v -- \
 	  env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_FILES="$(RTL)" SYNTH_SDC=$(SDC_$(1)) \
 	    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
@@ -105,7 +105,7 @@ floorplan-$(1): synth-$(1) $(LAYOUT_DEPS_$(1))
 	    cp $(SDC_$(1)) $(ORFS_RESULTS)/1_2_yosys.sdc && \
 	    { $(ORFS_RUN) do-1_synth do-floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }; } && \
 	    cp $(ORFS_RESULTS)/2_floorplan.odb $(BUILD)/$(1)/floorplan.odb && \
-	    IN_ODB=$(BUILD)/$(1)/floorplan.odb OUT_DEF=$(BUILD)/$(1)/floorplan.def $(LAYPNR_CMD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/floorplan_def.log 2>&1'
+	    IN_ODB=$(BUILD)/$(1)/floorplan.odb OUT_DEF=$(BUILD)/$(1)/floorplan.def $(PNR_CMD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/floorplan_def.log 2>&1'
 
 place-$(1): floorplan-$(1)
 	@$(STAGE) --stamp $(BUILD)/$(1)/place.stamp \
@@ -113,7 +113,7 @@ place-$(1): floorplan-$(1)
 	  --outputs $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def -- \
 	  bash -c '{ $(ORFS_RUN) do-place do-3_6_place_repair_timing > $(BUILD)/$(1)/place.log 2>&1 || { tail -30 $(BUILD)/$(1)/place.log; exit 1; }; } && \
 	    cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(BUILD)/$(1)/place.odb && \
-	    IN_ODB=$(BUILD)/$(1)/place.odb OUT_DEF=$(BUILD)/$(1)/place.def $(LAYPNR_CMD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/place_def.log 2>&1'
+	    IN_ODB=$(BUILD)/$(1)/place.odb OUT_DEF=$(BUILD)/$(1)/place.def $(PNR_CMD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/place_def.log 2>&1'
 	@$(MAKE) --no-print-directory image-$(1) flow-check-$(1)
 
 image-$(1):
@@ -126,11 +126,11 @@ flow-check-$(1):
 	@mkdir -p $(BUILD)/$(1)/check/shift
 	@LEVEL=$(1) ODB=$(BUILD)/$(1)/place.odb SDC=$(SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
 	  FIGURES=$(BUILD)/$(1)/check/figures.txt REPORT_DIR=$(BUILD)/$(1)/check \
-	  $(LAYPNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/flow_check.log 2>&1; \
+	  $(PNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/flow_check.log 2>&1; \
 	  status=$$$$?; grep -E "^(pass|FAIL|note)" $(BUILD)/$(1)/check/flow_check.log; \
 	  LEVEL=$(1) ODB=$(BUILD)/$(1)/place.odb SDC=$(SHIFT_SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
 	  FIGURES=$(BUILD)/$(1)/check/shift/figures.txt REPORT_DIR=$(BUILD)/$(1)/check/shift \
-	  $(LAYPNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/shift/flow_check.log 2>&1 || status=1; \
+	  $(PNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/shift/flow_check.log 2>&1 || status=1; \
 	  grep -E "^FAIL" $(BUILD)/$(1)/check/shift/flow_check.log | sed 's/^FAIL /FAIL  shift:/'; \
 	  for log in $(BUILD)/$(1)/check/flow_check.log $(BUILD)/$(1)/check/shift/flow_check.log; do \
 	    if grep -E "WARNING STA-[0-9]+" $$$$log | grep -iE "not found|does nothing"; then \
@@ -171,10 +171,10 @@ check-floorplan-bad-input:
 
 # Tools on this machine
 check-tools:
-	@for tool in $(GATESYN) $(LAYPNR) $(OPENROAD) $(POPPY) $(EQCHECK) $(SIGNOFF); do \
+	@for tool in $(TOOL_PROGRAMS); do \
 	  test -x $$tool || { echo "missing $$tool"; exit 1; }; done
 	@test -f $(FLOW_HOME)/Makefile || { echo "missing OpenROAD-flow-scripts in $(FLOW_HOME)"; exit 1; }
-	@$(GATESYN) --version | head -1; $(LAYPNR) -version | tail -1; $(EQCHECK) --version | head -1
+	@$(TOOL_VERSIONS)
 
 # Continuous integration: every level at full size as far as the flow goes, partitions side by side
 ci-flow:

@@ -2,9 +2,9 @@ Layout flow
 ===========
 
 The block is built level by level: the cluster and the dispatch as hardened partitions, then the top,
-which reads the placed partitions by their abstracts. Synthesis is gatesyn; floorplan and placement run in
-OpenROAD-flow-scripts with laypnr as its OpenROAD and the synthesized netlist in place of its own
-synthesis. ``tools/README.rst`` lists the tools and their versions.
+which reads the placed partitions by their abstracts. Floorplan and placement run in
+OpenROAD-flow-scripts, with the project's place-and-route tool in place of OpenROAD and the synthesized
+netlist in place of the flow's own synthesis. ``tools/README.rst`` lists the tools and their versions.
 
 Building
 --------
@@ -29,7 +29,7 @@ Target                      Result under ``build/LEVEL/``
 
 The flow's working folders are ``build/LEVEL/orfs``. Every stage keeps its database there, and the
 Makefile copies the last one of each stage to ``build/LEVEL``, with a DEF beside it, because signoff and
-OpenROAD cannot read laypnr's databases.
+OpenROAD cannot read the place-and-route tool's databases.
 
 A stage runs again only when the content of its inputs changes: the RTL, the constraints, the level's
 settings and hook scripts, the tool versions and the stamp of the stage before it. Each stage writes its

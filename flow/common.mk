@@ -6,7 +6,7 @@ export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
 export WORK_HOME = $(PROJECT_ROOT)/build/$(DESIGN_NAME)/orfs
 export DESIGN_NICKNAME = $(DESIGN_NAME)
 
-# Synthesis: the netlist comes from gatesyn, the constraints from constraints/
+# Synthesis: the netlist comes from the project's synthesis, the constraints from constraints/
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/$(DESIGN_NAME)/synth/synth.v
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).func.sdc
 

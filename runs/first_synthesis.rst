@@ -2,7 +2,7 @@ First synthesis and the choice of LANES
 =======================================
 
 Every level was synthesized at full size as soon as its RTL was complete: the cluster at 3c85b59, the
-dispatch at a88e4e8 and the top at e9588ff, all at eight lanes, with ``make synth`` (gatesyn, SS corner,
+dispatch at a88e4e8 and the top at e9588ff, all at eight lanes, with ``make synth`` (synthesis at the SS corner,
 LVT, RVT and SLVT, the functional constraints). To see how the size follows ``LANES``, the same sources
 were synthesized again from a copy of the package with six and ten lanes, under ``build/``, without
 touching ``rtl/trg_pkg.sv``.
