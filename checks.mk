@@ -1,5 +1,7 @@
 # Project checks of what sign-off does not measure
 
+include tools/checks.mk
+
 BUILD ?= build
 PYTHON ?= python3
 CHECKS := $(BUILD)/checks
@@ -11,9 +13,11 @@ CASES := tests/cases
 .PHONY: checks checks-bad-input
 .PHONY: check-slvt-share check-slvt-share-bad-input check-cell-count check-cell-count-bad-input
 .PHONY: check-top-channels check-top-channels-bad-input
+.PHONY: check-scan-shift check-scan-shift-bad-input
 
-checks: check-slvt-share check-cell-count check-top-channels
-checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input check-top-channels-bad-input
+checks: check-slvt-share check-cell-count check-top-channels check-scan-shift
+checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input check-top-channels-bad-input \
+  check-scan-shift-bad-input
 
 # Expect a check to fail on its bad input with its message: $(1) name, $(2) command, $(3) message
 define expect_failure
@@ -46,3 +50,15 @@ check-top-channels:
 
 check-top-channels-bad-input:
 	$(call expect_failure,top_channels,$(PYTHON) scripts/check_top_channels.py --lef $(CASES)/check_top_channels/partitions.lef -- $(CASES)/check_top_channels/wide_channel.def,^FAIL  top_channels widest of 4 channels 28.08 um)
+
+# Scan shift through every chain of the placed levels, partitions included
+SRAM_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv
+
+check-scan-shift:
+	$(PYTHON) scripts/check_scan_shift.py --work $(CHECKS)/scan_shift --netlists $(CHECK_NETLISTS) \
+	  --macros $(SRAM_MODELS) -- $(SCAN_SHIFT_SIM)
+
+# A flop with its scan enable tied low breaks the top's second chain
+check-scan-shift-bad-input:
+	$(call expect_failure,scan_shift,$(PYTHON) scripts/check_scan_shift.py --work $(CHECKS)/scan_shift_bad_input \
+	  --netlists $(CASES)/check_scan_shift/se_tied_low.v -- $(SCAN_SHIFT_SIM),^FAIL  chain 1: .* bits wrong)
