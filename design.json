@@ -66,7 +66,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "instance": "dut.u_cluster_0",
     "plusargs": [

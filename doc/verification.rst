@@ -52,7 +52,7 @@ Run                         Content
 ``+test=workload``          2000 events over eight features in all four head banks, every share one word with an entry in every lane, at most one fire for each event, 1% dropped features; prints ``FIGURE event_interval_cycles``
 ``+test=latency``           single events on an idle block in cluster 0 lane 0, cluster 3 lane 9 and all four clusters; prints ``FIGURE fire_latency_cycles`` (the largest of nine)
 ``+test=shares``            16-word shares, an empty share, 16 empty words, a share that wraps through word 0, credits withheld and given with gaps
-``+test=rules``             two rules in each of the 40 lanes with all eight terms in both groups, set and cleared back to back; rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, then 300 events back to back
+``+test=rules``             two rules in each of the 40 lanes with all eight terms in both groups, set and cleared back to back, then one-word shares in consecutive cycles on the same rules; rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, then 300 events back to back
 ``+test=backpressure``      no fire credits at all, then credits running out with words queued and a disable followed at once by an enable
 ``+test=errors``            register map, every bus error, IDLE and BUSY transfers, an address phase under another slave's wait state, table writes to missing lanes and with high address bits, table writes while enabled, sweeping or busy, dropped events
 ``+test=core_reset``        core reset in mid-traffic, the first access after each reset, credits at edges 15 and 16, partners one edge apart, two-cycle pulses through and before waiting core transfers
