@@ -25,17 +25,24 @@ SHIFT_SDC_trg_cluster ?= constraints/trg_cluster.shift.sdc
 SHIFT_SDC_trg_dispatch ?= constraints/trg_dispatch.shift.sdc
 SHIFT_SDC_trg_top ?= constraints/trg_top.shift.sdc
 
-# Slow corner libraries for synthesis, standard cells before macros
+# Standard cells of one corner (SS, TT or FF) in every Vt, then the SRAMs, which have one view
 VTS := LVT RVT SLVT
-SYNTH_LIBS := $(foreach vt,$(VTS),\
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+corner_libs = $(foreach vt,$(VTS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(SRAM_LIBS)
+SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+CORNER_TAG_slow := SS
+CORNER_TAG_typical := TT
+CORNER_TAG_fast := FF
+
+# Synthesis reads the slow corner
+SYNTH_LIBS := $(call corner_libs,SS)
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -81,6 +88,14 @@ COMMON_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl dont_u
 LEVEL_SCRIPTS_trg_cluster := $(addprefix flow/scripts/,cluster_macros.tcl cluster_pins.tcl pdn_partition.tcl)
 LEVEL_SCRIPTS_trg_dispatch := $(addprefix flow/scripts/,dispatch_macros.tcl dispatch_pins.tcl pdn_partition.tcl)
 LEVEL_SCRIPTS_trg_top := $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl top_regions.tcl pdn_top.tcl)
+
+# Partition views: one Liberty file a corner, each written in a session of its own, and the abstract
+VIEW_STAGE ?= place
+VIEW_CORNERS := slow typical fast
+view_lib = $(BUILD)/$(1)/abstract/$(1)$(if $(filter slow,$(2)),,_$(2)).lib
+VIEW_TREE_place := 0
+VIEW_TREE_final := 1
+VIEW_SPEF_final = $(BUILD)/$(1)/final/$(1).spef
 
 # The top reads the placed partitions' abstracts
 ABSTRACT_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
@@ -139,12 +154,23 @@ flow-check-$(1):
 early-$(1):
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
 
-abstract-$(1): place-$(1)
-	@$(STAGE) --stamp $(BUILD)/$(1)/abstract.stamp --inputs $(BUILD)/$(1)/place.stamp \
-	  --outputs $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1).lib -- \
-	  bash -c '{ $(ORFS_RUN) ABSTRACT_SOURCE=3_place do-generate_abstract > $(BUILD)/$(1)/abstract.log 2>&1 || { tail -30 $(BUILD)/$(1)/abstract.log; exit 1; }; } && \
-	    mkdir -p $(BUILD)/$(1)/abstract && cp $(ORFS_RESULTS)/$(1).lef $(BUILD)/$(1)/abstract/$(1).lef && \
-	    cp $(ORFS_RESULTS)/$(1)_typ.lib $(BUILD)/$(1)/abstract/$(1).lib'
+abstract-$(1): $(VIEW_STAGE)-$(1)
+	@$(STAGE) --stamp $(BUILD)/$(1)/abstract.stamp \
+	  --inputs $(BUILD)/$(1)/$(VIEW_STAGE).stamp $(SDC_$(1)) flow/scripts/write_views.tcl $(TOOLS_DIR)/tools.mk \
+	  --outputs $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(1),$(corner))) $(BUILD)/$(1)/abstract/$(1).lef -- \
+	  bash -c 'mkdir -p $(BUILD)/$(1)/abstract && \
+	    grep -v "^[[:space:]]*set_driving_cell" $(SDC_$(1)) > $(BUILD)/$(1)/abstract/$(1).views.sdc && \
+	    for corner in $(VIEW_CORNERS); do \
+	      echo "abstract-$(1): $$$$corner view"; \
+	      case $$$$corner in slow) libs="$(call corner_libs,SS)"; lib=$(1).lib; lef=$(BUILD)/$(1)/abstract/$(1).lef ;; \
+	        typical) libs="$(call corner_libs,TT)"; lib=$(1)_typical.lib; lef= ;; \
+	        fast) libs="$(call corner_libs,FF)"; lib=$(1)_fast.lib; lef= ;; esac; \
+	      VIEW_CORNER=$$$$corner VIEW_LIBS="$$$$libs" VIEW_LEFS="$(SYNTH_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	        VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SPEF=$(VIEW_SPEF_$(VIEW_STAGE)) VIEW_TREE=$(VIEW_TREE_$(VIEW_STAGE)) \
+	        VIEW_SDC=$(BUILD)/$(1)/abstract/$(1).views.sdc VIEW_LIB=$(BUILD)/$(1)/abstract/$$$$lib VIEW_LEF=$$$$lef \
+	        $(PNR_CMD) flow/scripts/write_views.tcl > $(BUILD)/$(1)/abstract/$$$$corner.log 2>&1 || \
+	        { tail -20 $(BUILD)/$(1)/abstract/$$$$corner.log; exit 1; }; \
+	    done'
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 

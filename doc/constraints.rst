@@ -162,6 +162,6 @@ The top reads each partition as a hardened block with a Liberty view for the slo
 Checking the constraints
 ------------------------
 
-``signoff run signoff/LEVEL.toml --early NETLIST`` reads both modes at every corner with ideal clocks and checks the periods, derates, port budgets, drivers and loads, that every endpoint is constrained, that every exception has a reason and matches paths, and that nothing is a blanket. Both partitions pass it on their synthesized netlists. The top passed it on its synthesized netlist with the partitions as black boxes, so the paths into and out of them were not judged. Now that the flow writes the partitions' slow views, the top's run needs their typical and fast views too, and stops until they exist.
+``signoff run signoff/LEVEL.toml --early NETLIST`` reads both modes at every corner with ideal clocks and checks the periods, derates, port budgets, drivers and loads, that every endpoint is constrained, that every exception has a reason and matches paths, and that nothing is a blanket. Both partitions pass it on their placed layouts. The top passes it on its placed layout with the partitions read by their views of the slow, typical and fast corners, so the paths into and out of them are judged too.
 
 The crossings check was run on the top's synthesized netlist and found every crossing listed, with its synchronizer or qualifier in place, in both modes. Slack, clock latency, the reference pins and the crossings in the scan-stitched layout are judged only by a whole run.

@@ -20,7 +20,9 @@ Target                      Result under ``build/LEVEL/``
                             power grid, scan flops swapped in
 ``place-LEVEL``             ``place.odb``, ``place.def``, ``place.v``: chains stitched, placed, repaired;
                             then ``place.png`` and the checks below
-``abstract-LEVEL``          ``abstract/LEVEL.lef`` and ``abstract/LEVEL.lib`` of a placed partition
+``abstract-LEVEL``          ``abstract/LEVEL.lef`` and the Liberty views ``LEVEL.lib`` (slow),
+                            ``LEVEL_typical.lib`` and ``LEVEL_fast.lib`` of a partition, each corner
+                            written in a session of its own
 ``flow-check-LEVEL``        ``check/figures.txt`` and the reports of the placed level
 ``early-LEVEL``             ``signoff run --early`` on the placed DEF
 ``check-floorplan``         every level's floorplan and placed DEF held to ``doc/floorplan.rst``
