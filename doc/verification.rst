@@ -127,7 +127,7 @@ fire_latency_cycles (latency)          14            at most 18
 
 All twelve runs pass in Verilator, in sign-off's bench check (33 s of simulation in all) and in the four-state simulator.
 
-The benches catch 26 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. The survivors are four per-entry faults of the rule state (a state bit, an entry's clock gate and a read select of rules that no run uses, and a false count bit that only a count above 127 shows), a head-tag bit of one lane's fire FIFO in one slot, a fire FIFO write enable that only saves power, and an extra issue credit after reset that the cluster's issue queue absorbs.
+The benches catch 26 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. The survivors are four per-entry faults of the rule state (a state bit, an entry's clock gate and a read select of rules that no run uses, and a false count bit that only a count above 127 shows), a head-tag bit of one lane's fire FIFO, a fire FIFO write enable that only saves power, and an extra issue credit to cluster 1 after reset that no run shows.
 
 Not covered
 -----------
