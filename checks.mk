@@ -14,10 +14,11 @@ CASES := tests/cases
 .PHONY: check-slvt-share check-slvt-share-bad-input check-cell-count check-cell-count-bad-input
 .PHONY: check-top-channels check-top-channels-bad-input
 .PHONY: check-scan-shift check-scan-shift-bad-input
+.PHONY: check-flat-timing check-flat-timing-bad-input
 
-checks: check-slvt-share check-cell-count check-top-channels check-scan-shift
+checks: check-slvt-share check-cell-count check-top-channels check-scan-shift check-flat-timing
 checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input check-top-channels-bad-input \
-  check-scan-shift-bad-input
+  check-scan-shift-bad-input check-flat-timing-bad-input
 
 # Expect a check to fail on its bad input with its message: $(1) name, $(2) command, $(3) message
 define expect_failure
@@ -62,3 +63,53 @@ check-scan-shift:
 check-scan-shift-bad-input:
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/check_scan_shift.py --work $(CHECKS)/scan_shift_bad_input \
 	  --netlists $(CASES)/check_scan_shift/se_tied_low.v -- $(SCAN_SHIFT_SIM),^FAIL  chain 1: .* bits wrong)
+
+# Wire estimates of each placed level, until the routed levels have extracted parasitics
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef
+PARTITION_LIBS = $(BUILD)/trg_cluster/abstract/trg_cluster.lib $(BUILD)/trg_dispatch/abstract/trg_dispatch.lib
+ESTIMATES := $(CHECKS)/parasitics
+
+define estimate_rule
+$(ESTIMATES)/$(1).$(CHECK_STAGE).spef: $(BUILD)/$(1)/$(CHECK_STAGE).def scripts/check_flat_timing_estimate.tcl
+	@mkdir -p $(ESTIMATES)
+	@LEVEL=$(1) DEF=$$< SPEF=$$@ ABSTRACT_LEFS="$(if $(filter trg_top,$(1)),$(abspath $(PARTITION_LEFS)))" \
+	  ABSTRACT_LIBS="$(if $(filter trg_top,$(1)),$(abspath $(PARTITION_LIBS)))" \
+	  openroad -exit -no_splash -no_init -threads 1 scripts/check_flat_timing_estimate.tcl > $$@.log 2>&1 \
+	  || { tail -5 $$@.log; exit 1; }
+	@grep "^estimate:" $$@.log
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call estimate_rule,$(level))))
+
+# Flat timing: every level linked under the top, each mode and corner in a session of its own.
+# FLAT_SPEF names routed parasitics instead, with LEVEL and CORNER in the path; set CLOCK_TREE_BUILT=1 with it.
+FLAT_SPEF ?= $(ESTIMATES)/LEVEL.$(CHECK_STAGE).spef
+CLOCK_TREE_BUILT ?= 0
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+flat_spef = $(subst CORNER,$(2),$(subst LEVEL,$(1),$(FLAT_SPEF)))
+flat_spefs = - $(call flat_spef,trg_top,$(1)) u_dispatch $(call flat_spef,trg_dispatch,$(1)) \
+  $(foreach index,0 1 2 3,u_cluster_$(index) $(call flat_spef,trg_cluster,$(1)))
+FLAT_ESTIMATED = $(if $(filter $(ESTIMATES)/%,$(FLAT_SPEF)),1,0)
+
+check-flat-timing: $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreach level,$(CHECK_LEVELS),$(ESTIMATES)/$(level).$(CHECK_STAGE).spef))
+	@for run in $(FLAT_RUNS); do \
+	  mode=$${run%-*}; corner=$${run#*-}; folder=$(CHECKS)/flat_timing/$$run; mkdir -p $$folder; \
+	  echo "flat_timing: $$mode $$corner in $$folder"; \
+	  spefs="$(call flat_spefs,SS)"; [ $$corner = FF ] && spefs="$(call flat_spefs,FF)"; \
+	  MODE=$$mode CORNER=$$corner TOP=trg_top NETLISTS="$(CHECK_NETLISTS)" SPEFS="$$spefs" \
+	    ESTIMATED=$(FLAT_ESTIMATED) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SDC=constraints/trg_top.$$mode.sdc \
+	    REPORT_DIR=$$folder sta -no_splash -exit scripts/check_flat_timing.tcl > $$folder/flat_timing.log 2>&1 & \
+	done; wait; \
+	status=0; for run in $(FLAT_RUNS); do \
+	  log=$(CHECKS)/flat_timing/$$run/flat_timing.log; \
+	  sed -n '/^crossing/,$$p' $$log | grep -v "^PASS\|^FAIL"; grep -h "^note" $$log; \
+	  grep -E "^(PASS|FAIL)" $$log || { echo "FAIL  flat_timing $$run: no verdict, see $$log"; tail -3 $$log; status=1; }; \
+	  grep -q "^PASS" $$log || status=1; \
+	done; exit $$status
+
+# A partition input behind 60 buffers misses setup across the boundary
+check-flat-timing-bad-input:
+	$(call expect_failure,flat_timing,env MODE=func CORNER=SS TOP=trg_top \
+	  NETLISTS=$(CASES)/check_flat_timing/slow_crossing.v SPEFS= ESTIMATED=0 CLOCK_TREE_BUILT=0 \
+	  SDC=$(CASES)/check_flat_timing/slow_crossing.sdc REPORT_DIR=$(CHECKS) \
+	  sta -no_splash -exit scripts/check_flat_timing.tcl,^FAIL  flat_timing func SS setup -718)
+
