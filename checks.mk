@@ -15,10 +15,11 @@ CASES := tests/cases
 .PHONY: check-top-channels check-top-channels-bad-input
 .PHONY: check-scan-shift check-scan-shift-bad-input
 .PHONY: check-flat-timing check-flat-timing-bad-input
+.PHONY: check-clock-tree check-clock-tree-partitions check-clock-tree-sample check-clock-tree-bad-input
 
-checks: check-slvt-share check-cell-count check-top-channels check-scan-shift check-flat-timing
+checks: check-slvt-share check-cell-count check-top-channels check-scan-shift check-flat-timing check-clock-tree
 checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input check-top-channels-bad-input \
-  check-scan-shift-bad-input check-flat-timing-bad-input
+  check-scan-shift-bad-input check-flat-timing-bad-input check-clock-tree-bad-input
 
 # Expect a check to fail on its bad input with its message: $(1) name, $(2) command, $(3) message
 define expect_failure
@@ -113,3 +114,49 @@ check-flat-timing-bad-input:
 	  SDC=$(CASES)/check_flat_timing/slow_crossing.sdc REPORT_DIR=$(CHECKS) \
 	  sta -no_splash -exit scripts/check_flat_timing.tcl,^FAIL  flat_timing func SS setup -718)
 
+# Clock insertion delay and skew of the whole block, from the top's clk pin, at both corners.
+# Run it with CHECK_STAGE set to a stage whose netlists hold the clock trees.
+CLOCK_CHECK = env CLOCK=clk LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 SDC=constraints/trg_top.func.sdc TOP=trg_top \
+  NETLISTS="$(CHECK_NETLISTS)" sta -no_splash -exit scripts/check_clock_tree.tcl
+
+check-clock-tree: $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreach level,$(CHECK_LEVELS),$(ESTIMATES)/$(level).$(CHECK_STAGE).spef))
+	@mkdir -p $(CHECKS)/clock_tree
+	@status=0; for corner in SS FF; do \
+	  spefs="$(call flat_spefs,SS)"; [ $$corner = FF ] && spefs="$(call flat_spefs,FF)"; \
+	  CORNER=$$corner SPEFS="$$spefs" $(CLOCK_CHECK) > $(CHECKS)/clock_tree/$$corner.log 2>&1 || status=1; \
+	  grep -E "^(clock_tree|note|level|top|u_|PASS|FAIL)" $(CHECKS)/clock_tree/$$corner.log; \
+	  grep -q "^PASS" $(CHECKS)/clock_tree/$$corner.log || status=1; \
+	done; exit $$status
+
+# Each partition on its own tree, against the plan's budgets of 330 ps and 60 ps inside a partition
+check-clock-tree-partitions:
+	@mkdir -p $(CHECKS)/clock_tree
+	@status=0; for level in trg_cluster trg_dispatch; do for corner in SS FF; do \
+	  log=$(CHECKS)/clock_tree/$$level.$$corner.log; \
+	  CORNER=$$corner CLOCK=clk LATENCY_LIMIT_PS=330 SKEW_LIMIT_PS=60 SDC=constraints/$$level.func.sdc \
+	    TOP=$$level ODB=$(BUILD)/$$level/cts.odb \
+	    $(CLOCK_TREE_DB_CMD) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(clock_tree|note|level|$$level|PASS|FAIL)" $$log; grep -q "^PASS" $$log || status=1; \
+	done; done; exit $$status
+
+# A tree built by the flow on its small example design, to see the check pass on a real tree
+SAMPLE := $(CHECKS)/clock_tree_sample
+SAMPLE_RESULTS := $(SAMPLE)/results/asap7/gcd/base
+
+$(SAMPLE_RESULTS)/4_cts.odb:
+	@mkdir -p $(SAMPLE)
+	cd $(SAMPLE) && env -u MAKEFLAGS make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(abspath $(SAMPLE)) NUM_CORES=2 cts > build.log 2>&1
+
+check-clock-tree-sample: $(SAMPLE_RESULTS)/4_cts.odb
+	@for corner in SS FF; do \
+	  CORNER=$$corner CLOCK=core_clock LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 ODB=$< SDC=$(SAMPLE_RESULTS)/4_cts.sdc \
+	    openroad -exit -no_splash -no_init -threads 1 scripts/check_clock_tree.tcl > $(SAMPLE)/$$corner.log 2>&1; \
+	  grep -E "^(clock_tree|note|PASS|FAIL)" $(SAMPLE)/$$corner.log; grep -q "^PASS" $(SAMPLE)/$$corner.log || exit 1; \
+	done
+
+# One branch of the tree runs through 40 buffers
+check-clock-tree-bad-input:
+	$(call expect_failure,clock_tree,env CORNER=SS CLOCK=clk LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 \
+	  NETLISTS=$(CASES)/check_clock_tree/skewed_tree.v TOP=skewed_tree SDC=$(CASES)/check_clock_tree/skewed_tree.sdc \
+	  sta -no_splash -exit scripts/check_clock_tree.tcl,^FAIL  clock_tree SS insertion 971.7 ps .* skew 937.5 ps)
