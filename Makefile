@@ -2,6 +2,7 @@
 
 TOOLS_DIR := tools
 include $(TOOLS_DIR)/tools.mk
+include $(TOOLS_DIR)/equiv.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -81,69 +82,110 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Layout of one level in OpenROAD-flow-scripts; each stage keeps its database and a DEF under build/LEVEL
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+ORFS_REPORTS = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 ORFS_RUN = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) NUM_CORES=$(THREADS) \
-  SDC_FILE=$(abspath $(SDC_$(1))) $(ORFS_EXTRA_$(1))
+  SDC_FILE=$(abspath $(FLOW_SDC_$(1))) $(ORFS_EXTRA_$(1))
+FLOW_SDC_trg_cluster ?= constraints/trg_cluster.flow.sdc
+FLOW_SDC_trg_dispatch ?= constraints/trg_dispatch.flow.sdc
+FLOW_SDC_trg_top ?= constraints/trg_top.flow.sdc
+
+# Inputs of each stage beyond the stage before it
 FLOW_INPUTS = flow/common.mk flow/floorplan.mk flow/$(1)/config.mk $(COMMON_SCRIPTS) $(LEVEL_SCRIPTS_$(1)) $(TOOLS_DIR)/tools.mk
 COMMON_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl dont_use.tcl write_def.tcl)
 LEVEL_SCRIPTS_trg_cluster := $(addprefix flow/scripts/,cluster_macros.tcl cluster_pins.tcl pdn_partition.tcl)
 LEVEL_SCRIPTS_trg_dispatch := $(addprefix flow/scripts/,dispatch_macros.tcl dispatch_pins.tcl pdn_partition.tcl)
 LEVEL_SCRIPTS_trg_top := $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl top_regions.tcl pdn_top.tcl)
+CTS_INPUTS := flow/clock.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl
+GRT_INPUTS := flow/route.mk
+ROUTE_INPUTS := flow/route.mk
+FINAL_INPUTS := flow/route.mk flow/scripts/final_prepare.tcl
 
 # Partition views: one Liberty file a corner, each written in a session of its own, and the abstract
-VIEW_STAGE ?= place
+VIEW_STAGE ?= final
 VIEW_CORNERS := slow typical fast
 view_lib = $(BUILD)/$(1)/abstract/$(1)$(if $(filter slow,$(2)),,_$(2)).lib
 VIEW_TREE_place := 0
 VIEW_TREE_final := 1
 VIEW_SPEF_final = $(BUILD)/$(1)/final/$(1).spef
 
-# The top reads the placed partitions' abstracts
+# The top reads the partitions' views and merges their GDS
 ABSTRACT_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
 ABSTRACT_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lib)
 ORFS_EXTRA_trg_top = ABSTRACT_DIR=$(abspath $(BUILD))
 LAYOUT_DEPS_trg_top = $(foreach level,$(PARTITIONS),abstract-$(level))
-LAYOUT_KEYS_trg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract.stamp)
+LAYOUT_KEYS_trg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract.stamp $(BUILD)/$(level)/final.stamp)
 EXTRA_LIBS_trg_top = $(ABSTRACT_LIBS)
 CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS))
 LEFS_trg_cluster = $(SYNTH_LEFS)
 LEFS_trg_dispatch = $(SYNTH_LEFS)
 LEFS_trg_top = $(SYNTH_LEFS) $(ABSTRACT_LEFS)
 
+# Run the flow's goals of one stage and keep the result: $(1) level, $(2) stage, $(3) goals, $(4) result
+define orfs_stage
+	{ $(ORFS_RUN) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }; } && \
+	    cp $(ORFS_RESULTS)/$(4) $(BUILD)/$(1)/$(2).odb && \
+	    IN_ODB=$(BUILD)/$(1)/$(2).odb OUT_DEF=$(BUILD)/$(1)/$(2).def $(PNR_CMD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/$(2)_def.log 2>&1
+endef
+
 define layout_rules
-.PHONY: floorplan-$(1) place-$(1) abstract-$(1) image-$(1) flow-check-$(1) early-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) image-$(1) flow-check-$(1) early-$(1)
 floorplan-$(1): synth-$(1) $(LAYOUT_DEPS_$(1))
 	@mkdir -p $(ORFS_RESULTS)
 	@$(STAGE) --stamp $(BUILD)/$(1)/floorplan.stamp \
-	  --inputs $(BUILD)/$(1)/synth.stamp $(SDC_$(1)) $(FLOW_INPUTS) $(LAYOUT_KEYS_$(1)) \
+	  --inputs $(BUILD)/$(1)/synth.stamp $(SDC_$(1)) $(FLOW_SDC_$(1)) $(FLOW_INPUTS) $(LAYOUT_KEYS_$(1)) \
 	  --outputs $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def -- \
 	  bash -c 'cp $(BUILD)/$(1)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v && \
-	    cp $(SDC_$(1)) $(ORFS_RESULTS)/1_2_yosys.sdc && \
-	    { $(ORFS_RUN) do-1_synth do-floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }; } && \
-	    cp $(ORFS_RESULTS)/2_floorplan.odb $(BUILD)/$(1)/floorplan.odb && \
-	    IN_ODB=$(BUILD)/$(1)/floorplan.odb OUT_DEF=$(BUILD)/$(1)/floorplan.def $(PNR_CMD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/floorplan_def.log 2>&1'
+	    echo "source $(abspath $(FLOW_SDC_$(1)))" > $(ORFS_RESULTS)/1_2_yosys.sdc && \
+	    $(call orfs_stage,$(1),floorplan,do-1_synth do-floorplan,2_floorplan.odb)'
 
 place-$(1): floorplan-$(1)
 	@$(STAGE) --stamp $(BUILD)/$(1)/place.stamp \
 	  --inputs $(BUILD)/$(1)/floorplan.stamp $(FLOW_INPUTS) \
 	  --outputs $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def -- \
-	  bash -c '{ $(ORFS_RUN) do-place do-3_6_place_repair_timing > $(BUILD)/$(1)/place.log 2>&1 || { tail -30 $(BUILD)/$(1)/place.log; exit 1; }; } && \
-	    cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(BUILD)/$(1)/place.odb && \
-	    IN_ODB=$(BUILD)/$(1)/place.odb OUT_DEF=$(BUILD)/$(1)/place.def $(PNR_CMD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/place_def.log 2>&1'
-	@$(MAKE) --no-print-directory image-$(1) flow-check-$(1)
+	  bash -c '$(call orfs_stage,$(1),place,do-place do-3_6_place_repair_timing,3_6_place_repair_timing.odb)'
+
+cts-$(1): place-$(1)
+	@$(STAGE) --stamp $(BUILD)/$(1)/cts.stamp \
+	  --inputs $(BUILD)/$(1)/place.stamp $(CTS_INPUTS) \
+	  --outputs $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/cts.def -- \
+	  bash -c 'cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb && \
+	    $(call orfs_stage,$(1),cts,do-cts,4_cts.odb)'
+
+grt-$(1): cts-$(1)
+	@$(STAGE) --stamp $(BUILD)/$(1)/grt.stamp \
+	  --inputs $(BUILD)/$(1)/cts.stamp $(GRT_INPUTS) \
+	  --outputs $(BUILD)/$(1)/grt.odb $(BUILD)/$(1)/grt.def -- \
+	  bash -c '$(call orfs_stage,$(1),grt,do-5_1_grt,5_1_grt.odb)'
+
+route-$(1): grt-$(1)
+	@$(STAGE) --stamp $(BUILD)/$(1)/route.stamp \
+	  --inputs $(BUILD)/$(1)/grt.stamp $(ROUTE_INPUTS) \
+	  --outputs $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.def -- \
+	  bash -c '$(call orfs_stage,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)'
+
+final-$(1): route-$(1)
+	@$(STAGE) --stamp $(BUILD)/$(1)/final.stamp \
+	  --inputs $(BUILD)/$(1)/route.stamp $(FINAL_INPUTS) \
+	  --outputs $(addprefix $(BUILD)/$(1)/final/$(1).,odb def v spef sdc gds) -- \
+	  bash -c '$(call orfs_stage,$(1),final,do-finish do-gds,6_final.odb) && \
+	    mkdir -p $(BUILD)/$(1)/final && \
+	    for kind in odb def v spef sdc gds; do cp $(ORFS_RESULTS)/6_final.$$$$kind $(BUILD)/$(1)/final/$(1).$$$$kind; done'
 
 image-$(1):
-	@$(STAGE) --stamp $(BUILD)/$(1)/image.stamp --inputs $(BUILD)/$(1)/place.stamp flow/scripts/save_image.tcl flow/scripts/layout_view.tcl \
-	  --outputs $(BUILD)/$(1)/place.png -- \
-	  bash -c 'DEF=$(BUILD)/$(1)/place.def IMAGE=$(BUILD)/$(1)/place.png LEFS="$(LEFS_$(1))" \
+	@$(STAGE) --stamp $(BUILD)/$(1)/image.stamp --inputs $(BUILD)/$(1)/$(CHECK_AT).stamp flow/scripts/save_image.tcl flow/scripts/layout_view.tcl \
+	  --outputs $(BUILD)/$(1)/$(CHECK_AT).png -- \
+	  bash -c 'DEF=$(BUILD)/$(1)/$(CHECK_AT).def IMAGE=$(BUILD)/$(1)/$(CHECK_AT).png LEFS="$(LEFS_$(1))" \
 	    $(OPENROAD_CMD) flow/scripts/save_image.tcl > $(BUILD)/$(1)/image.log 2>&1'
 
 flow-check-$(1):
 	@mkdir -p $(BUILD)/$(1)/check/shift
-	@LEVEL=$(1) ODB=$(BUILD)/$(1)/place.odb SDC=$(SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	@LEVEL=$(1) STAGE=$(CHECK_AT) ODB=$(BUILD)/$(1)/$(CHECK_AT).odb SDC=$(SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	  DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt SPEF=$(CHECK_SPEF_$(CHECK_AT)) \
 	  FIGURES=$(BUILD)/$(1)/check/figures.txt REPORT_DIR=$(BUILD)/$(1)/check \
 	  $(PNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/flow_check.log 2>&1; \
 	  status=$$$$?; grep -E "^(pass|FAIL|note)" $(BUILD)/$(1)/check/flow_check.log; \
-	  LEVEL=$(1) ODB=$(BUILD)/$(1)/place.odb SDC=$(SHIFT_SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	  LEVEL=$(1) STAGE=$(CHECK_AT) ODB=$(BUILD)/$(1)/$(CHECK_AT).odb SDC=$(SHIFT_SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	  DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt SPEF=$(CHECK_SPEF_$(CHECK_AT)) \
 	  FIGURES=$(BUILD)/$(1)/check/shift/figures.txt REPORT_DIR=$(BUILD)/$(1)/check/shift \
 	  $(PNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/shift/flow_check.log 2>&1 || status=1; \
 	  grep -E "^FAIL" $(BUILD)/$(1)/check/shift/flow_check.log | sed 's/^FAIL /FAIL  shift:/'; \
@@ -157,6 +199,7 @@ early-$(1):
 abstract-$(1): $(VIEW_STAGE)-$(1)
 	@$(STAGE) --stamp $(BUILD)/$(1)/abstract.stamp \
 	  --inputs $(BUILD)/$(1)/$(VIEW_STAGE).stamp $(SDC_$(1)) flow/scripts/write_views.tcl $(TOOLS_DIR)/tools.mk \
+	  --value "$(VIEW_STAGE)" \
 	  --outputs $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(1),$(corner))) $(BUILD)/$(1)/abstract/$(1).lef -- \
 	  bash -c 'mkdir -p $(BUILD)/$(1)/abstract && \
 	    grep -v "^[[:space:]]*set_driving_cell" $(SDC_$(1)) > $(BUILD)/$(1)/abstract/$(1).views.sdc && \
@@ -172,7 +215,17 @@ abstract-$(1): $(VIEW_STAGE)-$(1)
 	        { tail -20 $(BUILD)/$(1)/abstract/$$$$corner.log; exit 1; }; \
 	    done'
 endef
+CHECK_AT ?= final
+CHECK_SPEF_final = $(BUILD)/$(1)/final/$(1).spef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# Equivalence of each level's final netlist with the RTL
+define equiv_rule
+.PHONY: equiv-$(1)
+equiv-$(1):
+	$$(call equiv_run,$(1),$(BUILD)/$(1)/final/$(1).v)
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
 
 # Picture of the placed top for the README
 doc/images/trg_top.png: place-trg_top

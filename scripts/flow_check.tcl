@@ -1,24 +1,57 @@
-# Flow checks of a placed level
+# Flow checks of a placed or routed level
 
-# Read the level as placed, with the slow corner and the level's own constraints
+# Read the level with the slow and fast corners and the level's own constraints
 set level $::env(LEVEL)
+set stage $::env(STAGE)
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*]] {
-  if { ![string match *SRAM* $lib] && ![string match *FAKE* $lib] } {
-    read_liberty $lib
+define_corners slow fast
+foreach { corner tag } { slow SS fast FF } {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${tag}_nldm_2*.lib*]] {
+    if { ![string match *SRAM* $lib] && ![string match *SIMPLE_RVT_FF_nldm_250407* $lib] } {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach lib [glob $platform/lib/NLDM/fakeram*.lib] {
+    read_liberty -corner $corner $lib
   }
 }
-foreach lib [concat [glob $platform/lib/NLDM/fakeram*.lib] $::env(EXTRA_LIBS)] {
-  read_liberty $lib
+foreach lib $::env(EXTRA_LIBS) {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map { .lib _fast.lib } $lib]
 }
 read_db $::env(ODB)
-puts "flow_check: reading $::env(SDC)"
+puts "flow_check: $level at $stage, reading $::env(SDC)"
+if { $stage ne "place" } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 puts "flow_check: constraints read"
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if { $stage eq "final" } {
+  foreach corner { slow fast } {
+    read_spef -corner $corner $::env(SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 set failures 0
+
+# A row of signoff/pending under this key lets a miss stand
+proc pending_row { key } {
+  if { ![file exists signoff/pending] } {
+    return 0
+  }
+  set handle [open signoff/pending]
+  set rows [split [read $handle] \n]
+  close $handle
+  foreach line $rows {
+    if { [lindex $line 0] eq $key } {
+      return 1
+    }
+  }
+  return 0
+}
 set figures [open $::env(FIGURES) w]
 proc verdict { ok text } {
   global failures
@@ -90,7 +123,33 @@ foreach net [$block getNets] {
   }
 }
 verdict [expr { $floating == 0 }] "every net with loads has a driver ($floating without)"
-puts "note  routing is not built at placement, so unrouted nets are judged from global routing on"
+# Check routing: every signal net with two pins or more has wires, and the router left no violation
+if { $stage in { route final } } {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni { SIGNAL CLOCK } || [$net isSpecial] } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL" } {
+      lappend unrouted [$net getName]
+    }
+  }
+  verdict [expr { [llength $unrouted] == 0 }] "every net is routed ([llength $unrouted] not: [lrange $unrouted 0 3])"
+  set violations 0
+  if { [file exists $::env(DRC_REPORT)] } {
+    set handle [open $::env(DRC_REPORT)]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  } else {
+    puts "note  no router report at $::env(DRC_REPORT)"
+    set violations -1
+  }
+  set listed [pending_row "flow-$level-drc"]
+  verdict [expr { $violations == 0 || ($violations > 0 && $listed) }] \
+    "router violations $violations[expr { $listed ? ", listed in signoff/pending" : "" }]"
+} else {
+  puts "note  routing is not built before detailed routing, so unrouted nets are judged from then on"
+}
 
 # Check the threshold voltage mix: SLVT at most 35% of the standard cells
 set cells 0
@@ -99,7 +158,7 @@ set area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master] } {
+  if { [[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master] } {
     continue
   }
   incr cells
@@ -111,22 +170,23 @@ foreach inst [$block getInsts] {
 set share [expr { $cells ? 100.0 * $slvt / $cells : 0 }]
 verdict [expr { $share <= 35.0 }] "SLVT share [format %.1f $share]% of $cells cells (at most 35%)"
 
-# Check setup slack; a miss must stand in signoff/pending
+# Check setup at the slow corner and hold at both; a miss must stand in signoff/pending
 set wns [expr { [sta::worst_slack_cmd max] * 1e9 }]
 set tns [expr { [sta::total_negative_slack_cmd max] * 1e9 }]
 set whs [expr { [sta::worst_slack_cmd min] * 1e9 }]
-set listed 0
-if { [file exists signoff/pending] } {
-  set handle [open signoff/pending]
-  foreach line [split [read $handle] \n] {
-    if { [lindex $line 0] eq "flow-$level-setup" } {
-      set listed 1
-    }
-  }
-  close $handle
+set ths [expr { [sta::total_negative_slack_cmd min] * 1e9 }]
+set listed [pending_row "flow-$level-setup"]
+verdict [expr { $wns >= 0 || $listed }] "$stage setup WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns[expr { $listed ? ", listed in signoff/pending" : "" }]"
+if { $stage ne "place" } {
+  set listed [pending_row "flow-$level-hold"]
+  verdict [expr { $whs >= 0 || $listed }] "$stage hold WHS [format %.3f $whs] ns, THS [format %.3f $ths] ns[expr { $listed ? ", listed in signoff/pending" : "" }]"
 }
-verdict [expr { $wns >= 0 || $listed }] "placed setup WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns[expr { $listed ? ", listed in signoff/pending" : "" }]"
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -fields { fanout cap slew } > $::env(REPORT_DIR)/setup_paths.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -fields { fanout cap slew } > $::env(REPORT_DIR)/hold_paths.rpt
+if { $stage ne "place" } {
+  report_clock_latency -digits 3 > $::env(REPORT_DIR)/clock_latency.rpt
+  report_clock_skew -digits 3 >> $::env(REPORT_DIR)/clock_latency.rpt
+}
 
 puts $figures "level $level"
 puts $figures "cells $cells"

@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/trg_top/synth/synth.v"
-def = "build/trg_top/final.def"
-gds = "build/trg_top/final.gds"
+def = "build/trg_top/final/trg_top.def"
+gds = "build/trg_top/final/trg_top.gds"
 
 [[mode]]
 name = "func"
@@ -20,13 +20,13 @@ sdc = ["constraints/trg_top.shift.sdc"]
 [[macro]]
 name = "trg_dispatch"
 lef = "build/trg_dispatch/abstract/trg_dispatch.lef"
-gds = "build/trg_dispatch/final.gds"
+gds = "build/trg_dispatch/final/trg_dispatch.gds"
 lib = { slow = "build/trg_dispatch/abstract/trg_dispatch.lib", typical = "build/trg_dispatch/abstract/trg_dispatch_typical.lib", fast = "build/trg_dispatch/abstract/trg_dispatch_fast.lib" }
 
 [[macro]]
 name = "trg_cluster"
 lef = "build/trg_cluster/abstract/trg_cluster.lef"
-gds = "build/trg_cluster/final.gds"
+gds = "build/trg_cluster/final/trg_cluster.gds"
 lib = { slow = "build/trg_cluster/abstract/trg_cluster.lib", typical = "build/trg_cluster/abstract/trg_cluster_typical.lib", fast = "build/trg_cluster/abstract/trg_cluster_fast.lib" }
 
 # Memories inside the partitions

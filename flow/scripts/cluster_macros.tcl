@@ -35,8 +35,9 @@ if { [llength $lanes] == 0 || [lsort -integer [dict keys $trees]] ne $lanes } {
   utl::error FLW 921 "cluster_macros: threshold lanes {$lanes} and tree lanes {[dict keys $trees]} differ"
 }
 
-# Size the pairs to share the core width evenly; x stays on the 0.054 um site grid, so abutting SRAMs
-# of neighbouring pairs keep a few nanometres apart
+# Size the pairs to share the core width evenly, with x on the 0.054 um site grid. Neighbouring pairs
+# keep 0.216 um apart on their pinless sides: abutted, their M4 supply bars came 20 nm apart and broke
+# M4 spacing.
 set threshold_master [[dict get $thresholds [lindex $lanes 0]] getMaster]
 set tree_master [[dict get $trees [lindex $lanes 0]] getMaster]
 set sram_width [expr { [$threshold_master getWidth] / double($dbu) }]
@@ -47,6 +48,7 @@ set pairs [expr { ([llength $lanes] + 1) / 2 }]
 set pair_pitch [expr { ($core_urx - $core_llx) / $pairs }]
 set channel [expr { $pair_pitch - 2 * $sram_width }]
 set gap 1.08
+set back_gap 0.216
 utl::info FLW 922 "cluster_macros: [llength $lanes] lanes in $pairs pairs, pin channels [format %.2f $channel] um wide"
 
 # Keep the row inside the core on the M4 pin grid
@@ -58,12 +60,12 @@ foreach lane $lanes {
   if { $lane % 2 == 0 } {
     # West SRAM of a pair: mirrored, pins on its east edge
     set orientation MY
-    set x [expr { ceil($pair_x / 0.054) * 0.054 }]
+    set x [expr { ceil(($pair_x + $back_gap / 2) / 0.054) * 0.054 }]
     set tree_x $x
   } else {
     # East SRAM of a pair: pins on its west edge
     set orientation R0
-    set x [expr { floor(($pair_x + $pair_pitch - $sram_width) / 0.054) * 0.054 }]
+    set x [expr { floor(($pair_x + $pair_pitch - $sram_width - $back_gap / 2) / 0.054) * 0.054 }]
     set tree_x [expr { floor(($x + $sram_width - $tree_width) / 0.054) * 0.054 }]
   }
   place_macro -macro_name [[dict get $thresholds $lane] getName] -location [list $x $threshold_y] -orientation $orientation -exact

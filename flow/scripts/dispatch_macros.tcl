@@ -67,14 +67,19 @@ set count [llength $columns]
 
 # Share the free width between the channels: one west of every even column, and the east strip.
 # Odd columns face east (MY) and even ones west (R0); a last, unpaired column faces east too.
+# Columns of a pair stand 0.216 um apart: abutted on the site grid, their M4 supply bars came 20 nm
+# apart and broke M4 spacing all along the pair.
+set back_gap 0.216
 set channels [expr { ($count + 1) / 2 + 1 }]
-set channel [expr { ($core_urx - $core_llx - $count * $sram_width) / $channels }]
+set channel [expr { ($core_urx - $core_llx - $count * $sram_width - ($count / 2) * $back_gap) / $channels }]
 utl::info FLW 933 "dispatch_macros: $count columns, $channels channels [format %.2f $channel] um wide"
 set index 0
 set x $core_llx
 foreach column $columns {
   if { $index % 2 == 0 } {
     set x [expr { $x + $channel }]
+  } else {
+    set x [expr { $x + $back_gap }]
   }
   set x [expr { ceil($x / 0.054) * 0.054 }]
   set orientation [expr { $index % 2 || $index == $count - 1 ? "MY" : "R0" }]

@@ -8,12 +8,17 @@ include $(FLOW_ROOT)/floorplan.mk
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 
-# The partitions by the abstracts of their placed databases
+# The partitions by their routed abstracts, a Liberty view for each corner, and their GDS
 export ABSTRACT_DIR ?= $(PROJECT_ROOT)/build
 export ADDITIONAL_LEFS += $(ABSTRACT_DIR)/trg_cluster/abstract/trg_cluster.lef \
                           $(ABSTRACT_DIR)/trg_dispatch/abstract/trg_dispatch.lef
-export ADDITIONAL_LIBS += $(ABSTRACT_DIR)/trg_cluster/abstract/trg_cluster.lib \
-                          $(ABSTRACT_DIR)/trg_dispatch/abstract/trg_dispatch.lib
+export PARTITION_SLOW_LIBS = $(ABSTRACT_DIR)/trg_cluster/abstract/trg_cluster.lib \
+                             $(ABSTRACT_DIR)/trg_dispatch/abstract/trg_dispatch.lib
+export PARTITION_FAST_LIBS = $(ABSTRACT_DIR)/trg_cluster/abstract/trg_cluster_fast.lib \
+                             $(ABSTRACT_DIR)/trg_dispatch/abstract/trg_dispatch_fast.lib
+export ADDITIONAL_LIBS += $(PARTITION_SLOW_LIBS)
+export ADDITIONAL_GDS = $(ABSTRACT_DIR)/trg_cluster/final/trg_cluster.gds \
+                        $(ABSTRACT_DIR)/trg_dispatch/final/trg_dispatch.gds
 
 # Routing M1 to M7, M7 vertical over the partitions; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
