@@ -121,10 +121,12 @@ CLOCK_CHECK = env CLOCK=clk LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 SDC=constrain
 
 check-clock-tree: $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreach level,$(CHECK_LEVELS),$(ESTIMATES)/$(level).$(CHECK_STAGE).spef))
 	@mkdir -p $(CHECKS)/clock_tree
-	@status=0; for corner in SS FF; do \
+	@for corner in SS FF; do \
 	  spefs="$(call flat_spefs,SS)"; [ $$corner = FF ] && spefs="$(call flat_spefs,FF)"; \
-	  CORNER=$$corner SPEFS="$$spefs" $(CLOCK_CHECK) > $(CHECKS)/clock_tree/$$corner.log 2>&1 || status=1; \
-	  grep -E "^(clock_tree|note|level|top|u_|PASS|FAIL)" $(CHECKS)/clock_tree/$$corner.log; \
+	  CORNER=$$corner SPEFS="$$spefs" $(CLOCK_CHECK) > $(CHECKS)/clock_tree/$$corner.log 2>&1 & \
+	done; wait; \
+	status=0; for corner in SS FF; do \
+	  grep -E "^(clock_tree|note|level|trg_top|u_|PASS|FAIL)" $(CHECKS)/clock_tree/$$corner.log; \
 	  grep -q "^PASS" $(CHECKS)/clock_tree/$$corner.log || status=1; \
 	done; exit $$status
 
@@ -150,7 +152,7 @@ $(SAMPLE_RESULTS)/4_cts.odb:
 
 check-clock-tree-sample: $(SAMPLE_RESULTS)/4_cts.odb
 	@for corner in SS FF; do \
-	  CORNER=$$corner CLOCK=core_clock LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 ODB=$< SDC=$(SAMPLE_RESULTS)/4_cts.sdc \
+	  CORNER=$$corner CLOCK=core_clock LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 TOP=gcd ODB=$< SDC=$(SAMPLE_RESULTS)/4_cts.sdc \
 	    openroad -exit -no_splash -no_init -threads 1 scripts/check_clock_tree.tcl > $(SAMPLE)/$$corner.log 2>&1; \
 	  grep -E "^(clock_tree|note|PASS|FAIL)" $(SAMPLE)/$$corner.log; grep -q "^PASS" $(SAMPLE)/$$corner.log || exit 1; \
 	done

@@ -74,6 +74,20 @@ if { [llength $spefs] == 0 && [info exists ::env(ODB)] && $::env(ODB) ne "" } {
   puts "note  no parasitics: cell delays only"
 }
 
+# Fail where one net still drives hundreds of register clock pins, since the tree is then not built
+set sinks_on_net [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict incr sinks_on_net [get_full_name [get_nets -of_objects $pin]]
+}
+if { [dict size $sinks_on_net] == 0 } {
+  fail "no register clock pin found"
+}
+set fanout [tcl::mathfunc::max {*}[dict values $sinks_on_net]]
+puts "clock_tree: register clock pins on [dict size $sinks_on_net] nets, at most $fanout on one net"
+if { $fanout > 200 } {
+  fail "no clock tree: $fanout register clock pins on one net"
+}
+
 # Read the constraints as after the tree, with propagated clocks
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -85,24 +99,15 @@ if { [llength $clock] == 0 } {
 
 # Collect the clock pins of every flop and SRAM; clock gates pass the clock on and are no sinks
 set sinks {}
-set sinks_on_net [dict create]
 foreach pin [all_registers -clock $clock -clock_pins] {
-  if { [string match ICG* [get_property [$pin instance] ref_name]] } {
-    continue
+  if { ![string match ICG* [get_property [$pin instance] ref_name]] } {
+    lappend sinks $pin
   }
-  lappend sinks $pin
-  dict incr sinks_on_net [get_full_name [get_nets -of_objects $pin]]
 }
 if { [llength $sinks] == 0 } {
   fail "$clock_name reaches no flop or SRAM"
 }
-
-# Fail where one net still drives hundreds of sinks, since the tree is then not built
-set fanout [tcl::mathfunc::max {*}[dict values $sinks_on_net]]
-puts "clock_tree: [llength $sinks] sinks on [dict size $sinks_on_net] nets, at most $fanout on one net"
-if { $fanout > 200 } {
-  fail "no clock tree: [dict size $sinks_on_net] nets carry [llength $sinks] sinks, $fanout of them on one net"
-}
+puts "clock_tree: [llength $sinks] flop and SRAM clock pins on $clock_name"
 
 # Measure the late arrival of the rising edge at every sink
 set arrivals {}
