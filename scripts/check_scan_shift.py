@@ -175,31 +175,29 @@ def connection(module, modules, instance, pin_bit):
     return dict(zip(bits(pin, child), nets))[pin_bit]
 
 
-def trace(module_name, port_bit, modules, cache, depth=0):
+def trace(module_name, port_bit, modules, cache):
     """Trace a chain back from an output port bit: (input port bit, flops, inversions, route)."""
-    key = (module_name, port_bit)
-    if key in cache:
-        return cache[key]
+    if (module_name, port_bit) in cache:
+        return cache[(module_name, port_bit)]
     module = modules[module_name]
-    driven = cache.setdefault(("drivers", module_name), None) or drivers(module, modules)
-    cache[("drivers", module_name)] = driven
-    net = module.alias.get(port_bit, port_bit)
+    if module_name not in cache:
+        cache[module_name] = drivers(module, modules)
+    driven = cache[module_name]
+    net = port_bit
     flops = 0
     inversions = 0
     route = []
     for _ in range(100000):
         net = module.alias.get(net, net)
-        if net in module.direction and module.direction[net] == "input" or \
-                net.split("[")[0] in module.direction and module.direction[net.split("[")[0]] == "input":
-            result = (net, flops, inversions, route)
-            cache[key] = result
-            return result
+        if module.direction.get(net.split("[")[0]) == "input":
+            cache[(module_name, port_bit)] = (net, flops, inversions, route)
+            return cache[(module_name, port_bit)]
         if net not in driven:
             raise ScanError(f"{module_name}: nothing drives {net} on the chain to {port_bit}")
         instance, pin = driven[net]
         master = module.instances[instance][0]
         if master in modules:
-            start, inner, inverted, _ = trace(master, pin, modules, cache, depth + 1)
+            start, inner, inverted, _ = trace(master, pin, modules, cache)
             route.append(f"{instance} {pin} {inner} flops")
             flops += inner
             inversions += inverted
