@@ -7,7 +7,8 @@ PYTHON ?= python3
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= place
 CHECK_LEVELS := trg_top trg_dispatch trg_cluster
-CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE).v)
+COPIES := $(CHECKS)/levels
+CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(COPIES)/$(level).$(CHECK_STAGE).v)
 CASES := tests/cases
 
 .PHONY: checks checks-bad-input
@@ -17,7 +18,8 @@ CASES := tests/cases
 .PHONY: check-flat-timing check-flat-timing-bad-input
 .PHONY: check-clock-tree check-clock-tree-partitions check-clock-tree-sample check-clock-tree-bad-input
 
-checks: check-slvt-share check-cell-count check-top-channels check-scan-shift check-flat-timing check-clock-tree
+checks: check-slvt-share check-cell-count check-top-channels check-scan-shift check-flat-timing check-clock-tree \
+  check-clock-tree-partitions
 checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input check-top-channels-bad-input \
   check-scan-shift-bad-input check-flat-timing-bad-input check-clock-tree-bad-input
 
@@ -30,15 +32,35 @@ define expect_failure
 	@echo "pass  $(1) fails on its bad input"
 endef
 
+# Copy each level's netlist and DEF once its stage has finished, so that a rebuild cannot change them under a
+# check. The flow writes a stage's stamp after its files, so a file newer than its stamp is being rebuilt.
+define copy_rule
+$(COPIES)/$(1).$(CHECK_STAGE).v: $(BUILD)/$(1)/$(CHECK_STAGE).stamp
+	@mkdir -p $(COPIES)
+	@stamp=$$<; before=$$$$(stat -c %Y $$$$stamp); \
+	  for kind in v def; do \
+	    file=$(BUILD)/$(1)/$(CHECK_STAGE).$$$$kind; \
+	    if [ ! -f $$$$file ] || [ $$$$file -nt $$$$stamp ]; then \
+	      echo "FAIL  $(1) $(CHECK_STAGE) is missing or being rebuilt; run the check when its stage has finished"; exit 1; fi; \
+	    cp $$$$file $(COPIES)/$(1).$(CHECK_STAGE).$$$$kind; \
+	  done; \
+	  [ $$$$(stat -c %Y $$$$stamp) = $$$$before ] || { echo "FAIL  $(1) $(CHECK_STAGE) was rebuilt while it was copied"; \
+	    rm -f $$@; exit 1; }
+	@echo "copied $(1) $(CHECK_STAGE) of $$$$(date -r $$< '+%H:%M')"
+
+$(COPIES)/$(1).$(CHECK_STAGE).def: $(COPIES)/$(1).$(CHECK_STAGE).v
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call copy_rule,$(level))))
+
 # SLVT share of every standard cell, each cluster copy counted
-check-slvt-share:
+check-slvt-share: $(CHECK_NETLISTS)
 	$(PYTHON) scripts/check_slvt_share.py $(CHECK_NETLISTS)
 
 check-slvt-share-bad-input:
 	$(call expect_failure,slvt_share,$(PYTHON) scripts/check_slvt_share.py $(CASES)/check_slvt_share/slvt_heavy.v,^FAIL  slvt_share 66.7%)
 
 # Placed cells of the block against the LANES rule
-check-cell-count:
+check-cell-count: $(CHECK_NETLISTS)
 	$(PYTHON) scripts/check_cell_count.py $(CHECK_NETLISTS)
 
 check-cell-count-bad-input:
@@ -47,8 +69,8 @@ check-cell-count-bad-input:
 # Channels between the top's partitions, measured from its placement
 PARTITION_LEFS = $(BUILD)/trg_cluster/abstract/trg_cluster.lef $(BUILD)/trg_dispatch/abstract/trg_dispatch.lef
 
-check-top-channels:
-	$(PYTHON) scripts/check_top_channels.py --lef $(PARTITION_LEFS) -- $(BUILD)/trg_top/$(CHECK_STAGE).def
+check-top-channels: $(COPIES)/trg_top.$(CHECK_STAGE).def
+	$(PYTHON) scripts/check_top_channels.py --lef $(PARTITION_LEFS) -- $<
 
 check-top-channels-bad-input:
 	$(call expect_failure,top_channels,$(PYTHON) scripts/check_top_channels.py --lef $(CASES)/check_top_channels/partitions.lef -- $(CASES)/check_top_channels/wide_channel.def,^FAIL  top_channels widest of 4 channels 28.08 um)
@@ -56,7 +78,7 @@ check-top-channels-bad-input:
 # Scan shift through every chain of the placed levels, partitions included
 SRAM_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv
 
-check-scan-shift:
+check-scan-shift: $(CHECK_NETLISTS)
 	$(PYTHON) scripts/check_scan_shift.py --work $(CHECKS)/scan_shift --netlists $(CHECK_NETLISTS) \
 	  --macros $(SRAM_MODELS) -- $(SCAN_SHIFT_SIM)
 
@@ -65,13 +87,12 @@ check-scan-shift-bad-input:
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/check_scan_shift.py --work $(CHECKS)/scan_shift_bad_input \
 	  --netlists $(CASES)/check_scan_shift/se_tied_low.v -- $(SCAN_SHIFT_SIM),^FAIL  chain 1: .* bits wrong)
 
-# Wire estimates of each placed level, until the routed levels have extracted parasitics
-PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef
+# Wire estimates of each level from its DEF, until the routed levels have extracted parasitics
 PARTITION_LIBS = $(BUILD)/trg_cluster/abstract/trg_cluster.lib $(BUILD)/trg_dispatch/abstract/trg_dispatch.lib
 ESTIMATES := $(CHECKS)/parasitics
 
 define estimate_rule
-$(ESTIMATES)/$(1).$(CHECK_STAGE).spef: $(BUILD)/$(1)/$(CHECK_STAGE).def scripts/check_flat_timing_estimate.tcl
+$(ESTIMATES)/$(1).$(CHECK_STAGE).spef: $(COPIES)/$(1).$(CHECK_STAGE).def scripts/check_flat_timing_estimate.tcl
 	@mkdir -p $(ESTIMATES)
 	@LEVEL=$(1) DEF=$$< SPEF=$$@ ABSTRACT_LEFS="$(if $(filter trg_top,$(1)),$(abspath $(PARTITION_LEFS)))" \
 	  ABSTRACT_LIBS="$(if $(filter trg_top,$(1)),$(abspath $(PARTITION_LIBS)))" \
@@ -91,7 +112,7 @@ flat_spefs = - $(call flat_spef,trg_top,$(1)) u_dispatch $(call flat_spef,trg_di
   $(foreach index,0 1 2 3,u_cluster_$(index) $(call flat_spef,trg_cluster,$(1)))
 FLAT_ESTIMATED = $(if $(filter $(ESTIMATES)/%,$(FLAT_SPEF)),1,0)
 
-check-flat-timing: $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreach level,$(CHECK_LEVELS),$(ESTIMATES)/$(level).$(CHECK_STAGE).spef))
+check-flat-timing: $(CHECK_NETLISTS) $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreach level,$(CHECK_LEVELS),$(ESTIMATES)/$(level).$(CHECK_STAGE).spef))
 	@for run in $(FLAT_RUNS); do \
 	  mode=$${run%-*}; corner=$${run#*-}; folder=$(CHECKS)/flat_timing/$$run; mkdir -p $$folder; \
 	  echo "flat_timing: $$mode $$corner in $$folder"; \
@@ -119,7 +140,7 @@ check-flat-timing-bad-input:
 CLOCK_CHECK = env CLOCK=clk LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 SDC=constraints/trg_top.func.sdc TOP=trg_top \
   NETLISTS="$(CHECK_NETLISTS)" sta -no_splash -exit scripts/check_clock_tree.tcl
 
-check-clock-tree: $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreach level,$(CHECK_LEVELS),$(ESTIMATES)/$(level).$(CHECK_STAGE).spef))
+check-clock-tree: $(CHECK_NETLISTS) $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreach level,$(CHECK_LEVELS),$(ESTIMATES)/$(level).$(CHECK_STAGE).spef))
 	@mkdir -p $(CHECKS)/clock_tree
 	@for corner in SS FF; do \
 	  spefs="$(call flat_spefs,SS)"; [ $$corner = FF ] && spefs="$(call flat_spefs,FF)"; \

@@ -61,7 +61,7 @@ if { [llength $spefs] } {
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
   set cells [llength [get_cells -hierarchical *]]
   puts "clock_tree: $unannotated drivers without parasitics and $partial in part, among $cells cells"
-  if { $unannotated + $partial > 0.02 * $cells } {
+  if { $unannotated + $partial > 0.01 * $cells } {
     fail "the parasitics do not match the netlists"
   }
 }

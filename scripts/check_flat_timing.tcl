@@ -43,7 +43,7 @@ if { [llength $::env(SPEFS)] } {
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
   set cells [llength [get_cells -hierarchical *]]
   puts "flat_timing: $unannotated drivers without parasitics and $partial in part, among $cells cells"
-  if { $unannotated + $partial > 0.02 * $cells } {
+  if { $unannotated + $partial > 0.01 * $cells } {
     puts "FAIL  flat_timing $mode $corner: the parasitics do not match the netlists"
     exit 1
   }
