@@ -56,12 +56,14 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 BLACKBOXES_trg_top := trg_dispatch trg_cluster
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-bad-input check-tools clean
-all: place
+.PHONY: all synth floorplan place route final ci-flow check-floorplan check-floorplan-bad-input check-tools clean
+all: final
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
 
 # Synthesis of one level
 define synth_rules
@@ -94,7 +96,7 @@ FLOW_INPUTS = flow/common.mk flow/floorplan.mk flow/$(1)/config.mk $(COMMON_SCRI
 COMMON_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl dont_use.tcl write_def.tcl)
 LEVEL_SCRIPTS_trg_cluster := $(addprefix flow/scripts/,cluster_macros.tcl cluster_pins.tcl pdn_partition.tcl)
 LEVEL_SCRIPTS_trg_dispatch := $(addprefix flow/scripts/,dispatch_macros.tcl dispatch_pins.tcl pdn_partition.tcl)
-LEVEL_SCRIPTS_trg_top := $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl top_regions.tcl pdn_top.tcl)
+LEVEL_SCRIPTS_trg_top := $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl top_regions.tcl pdn_top.tcl top_route_layers.tcl)
 CTS_INPUTS := flow/clock.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl
 GRT_INPUTS := flow/route.mk
 ROUTE_INPUTS := flow/route.mk
@@ -227,6 +229,21 @@ equiv-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
 
+# The check must fail on the dispatch's netlist with its first AND2 turned into an OR2
+BAD_NETLIST := $(BUILD)/trg_dispatch/bad_input/trg_dispatch.v
+.PHONY: equiv-bad-input equiv-changed-gate
+equiv-bad-input:
+	@mkdir -p $(dir $(BAD_NETLIST))
+	@awk '!done && / AND2x2_ASAP7_75t_R / { sub(/ AND2x2_ASAP7_75t_R /, " OR2x2_ASAP7_75t_R "); done = 1 } { print }' \
+	  $(BUILD)/trg_dispatch/final/trg_dispatch.v > $(BAD_NETLIST)
+	@if $(MAKE) --no-print-directory equiv-changed-gate > $(BUILD)/equiv_bad_input.log 2>&1; then \
+	  echo "FAIL  equivalence passed a netlist with a changed gate"; exit 1; fi
+	@grep -E "^FAIL  equiv-trg_dispatch: exit 1" $(BUILD)/equiv_bad_input.log
+	@echo "pass  equivalence fails on a netlist with a changed gate"
+
+equiv-changed-gate:
+	$(call equiv_run,trg_dispatch,$(BAD_NETLIST),_bad_input)
+
 # Picture of the placed top for the README
 doc/images/trg_top.png: place-trg_top
 	@mkdir -p doc/images
@@ -255,11 +272,17 @@ check-tools:
 	@test -f $(FLOW_HOME)/Makefile || { echo "missing OpenROAD-flow-scripts in $(FLOW_HOME)"; exit 1; }
 	@$(TOOL_VERSIONS)
 
-# Continuous integration: every level at full size as far as the flow goes, partitions side by side
+# Continuous integration: every level at full size through routing, fill and GDS, the partitions side by
+# side at 4 threads each and the top at 8; then the checks of each routed level and the equivalence of
+# each final netlist with the RTL
 ci-flow:
-	$(MAKE) --no-print-directory -j2 THREADS=4 place-trg_cluster place-trg_dispatch
-	$(MAKE) --no-print-directory THREADS=8 place-trg_top
+	$(MAKE) --no-print-directory -j2 THREADS=4 abstract-trg_cluster abstract-trg_dispatch
+	$(MAKE) --no-print-directory -j3 THREADS=8 final-trg_top flow-check-trg_cluster flow-check-trg_dispatch
+	$(MAKE) --no-print-directory -j4 -k flow-check-trg_top equiv-trg_cluster equiv-trg_dispatch equiv-trg_top
 	$(MAKE) --no-print-directory check-floorplan
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Project checks of what sign-off does not measure
+include checks.mk

@@ -52,21 +52,27 @@ its pins face the same channel and no sliver of row is left beside it. The lane 
 and the band below the row; the issue register and the queue at the west end and the collector at the east
 end of the band, next to their pins.
 
-A row of ten SRAMs needs 167.2 um, and five channels of 10.9 um bring the core to 221.7 um. The height
+A row of ten SRAMs needs 167.2 um, and five channels of 10.9 um bring the core to 221.7 um. Neighbouring
+pairs stand 0.216 um apart on their pinless sides: abutted on the site grid, their M4 supply bars came
+20 nm apart and broke M4 spacing along the whole pair (``runs/first_route.rst``). The height
 follows from the core area:
 
-  core height = 39,387 / 221.72 = 177.6 um, so the cluster is 223.88 x 179.82 um
+  core height = 39,387 / 221.72 = 177.6 um, so the cluster is 223.88 x 180.36 um
 
-with a 1.08 um margin round the core. All pins are on the inner edge (south at R0), on M5: clock, reset,
-scan inputs and the issue bus at the west end, fire records, idle and scan outputs at the east end. The
-north row (clusters 0 and 1) stands at R0 and the south row (clusters 2 and 3) at MX, so one abstract serves
-all four and every cluster's pins face the middle channel.
+with a 1.08 um margin round the core. The height is rounded up from 179.82 um to 180.36 um, the next row
+multiple that lies 0.024 um past a multiple of the 0.048 um M4 pitch, so that the west-edge pins land on
+the top's M4 tracks in both the upright and the mirrored copies. The issue bus comes in on the west edge, on M4, within 45 um of the
+south-west corner. Every other pin is on the inner edge (south at R0), on M5: clock, reset and scan inputs
+at the west end, fire records, idle and scan outputs at the east end. The north row (clusters 0 and 1)
+stands at R0 and the south row (clusters 2 and 3) at MX, so one abstract serves all four, every cluster's
+south-edge pins face the middle channel and its issue pins face the spine channel or the channel between
+the columns.
 
 Dispatch
 --------
 
-The die height is set by the clusters (2 x 179.82 + 11.88 = 371.52 um), and the dispatch stands above an
-AHB region of 10.8 um, so its core is 358.6 um high. That holds four dependency SRAMs stacked (339.2 um).
+The die height is set by the clusters (2 x 180.36 + 11.88 = 372.60 um), and the dispatch stands above an
+AHB region of 10.8 um, so its core is 359.6 um high. That holds four dependency SRAMs stacked (339.2 um).
 The SRAMs fill five columns from the top: the four head SRAMs and two dependency SRAMs in the west column,
 then the dependency SRAMs by cluster and bank, four to a column. Columns stand back to back in pairs with
 their pins facing outwards, and the last, unpaired column faces east, so the west strip, the channel
@@ -74,11 +80,15 @@ between the pairs, the channel before the last column and the east strip each ta
 beside them. The band under the short columns takes the ingress FIFO, the walker and the table writes from
 the AHB region below.
 
-  core width = 43,227 / 358.56 = 120.6 um, so the dispatch is 122.74 x 360.72 um
+  core width = 43,227 / 358.56 = 120.6 um, so the dispatch is 122.74 x 361.80 um
 
-which leaves four pin channels of 9.25 um. Event pins are on the west edge at mid-height, the issue buses on
-the east edge level with the top's middle channel, the clock on the east edge near the south end, and table
-writes, control and scan on the south edge.
+which leaves four pin channels of 9.25 um, less 0.216 um between the two columns of each back-to-back pair
+for the same M4 spacing as in the cluster. Event pins are on the west edge at mid-height and the issue
+buses on the east edge, all on M4: cluster 0's bus over 45 um from 20 um above the middle channel,
+cluster 2's over 45 um from 20 um below it, and those of clusters 1 and 3 in the 20 um on either side of the
+channel's middle. Pins on M6 lay under
+the top's M6 straps in the spine channel and had no access point. The clock is on the east edge near the
+south end, and table writes, control and scan are on the south edge.
 
 Top
 ---
@@ -86,21 +96,25 @@ Top
 ============================ =================== ==================================================
 Region                        Width x height      Contents
 ============================ =================== ==================================================
-West strip                    10.80 x 371.52      event port, in a region of 80 um beside its pins
+West strip                    10.80 x 372.60      event port, in a region of 80 um beside its pins
 AHB region                    122.74 x 10.80      AHB-Lite slave, register map, handshake, resets
-Dispatch                      122.74 x 360.72     partition, above the AHB region
-Spine channel                 11.88 x 371.52      clock spine from the clk pin on the south edge
-Clusters 0 and 1 (north row)  2 x 223.88 x 179.82 R0, SRAM row along the north edge
-Middle channel                447.77 x 11.88      issue buses of clusters 1 and 3, fire streams, merge queues
-Clusters 2 and 3 (south row)  2 x 223.88 x 179.82 MX, SRAM row along the south edge
-East strip                    15.12 x 371.52      fire port at the north end, in a region of 60 um
+Dispatch                      122.74 x 361.80     partition, above the AHB region
+Spine channel                 11.88 x 372.60      clock spine from the clk pin on the south edge
+Clusters 0 and 1 (north row)  2 x 223.88 x 180.36 R0, SRAM row along the north edge
+Column channel                11.88 x 372.60      issue buses of clusters 1 and 3 to their west edges
+Middle channel                459.65 x 11.88      issue buses of clusters 1 and 3, fire streams, merge queues
+Clusters 2 and 3 (south row)  2 x 223.88 x 180.36 MX, SRAM row along the south edge
+East strip                    15.12 x 372.60      fire port at the north end, in a region of 60 um
 ============================ =================== ==================================================
 
-The die is 608.31 x 371.52 um, 1.64 to 1. Both channels are 11.88 um wide. The top routes M1 to M7 and
+The die is 620.19 x 372.60 um, 1.66 to 1. Every channel is 11.88 um wide. The top routes M1 to M7 and
 crosses a partition only on M7, which is vertical, so every east-west wire of the top runs in the middle
-channel. At its west end that is the four issue buses (165 bits each at ten lanes, 660 wires); past the
-western clusters' pins it is two issue buses and two fire streams, about 400 wires, against some 740
-horizontal tracks on M2, M4 and M6. Events enter on the west edge at the dispatch's mid-height, fires leave at the north end of the east
+channel. With all four issue buses in it (165 bits each at ten lanes, 660 wires), its west end needed
+about 34 horizontal tracks in each 0.57 um of height where M2, M4 and M6 offer some 22 after the router's
+reserve, and global routing overflowed by 24,000 tracks (``runs/first_route.rst``). The issue buses of
+clusters 0 and 2 therefore cross only the spine channel, straight into the clusters' west edges, and those
+of clusters 1 and 3 run along the middle channel (330 wires) and turn into the column channel. The
+middle channel then carries those two buses and the fire streams, about 400 wires. Events enter on the west edge at the dispatch's mid-height, fires leave at the north end of the east
 edge, and AHB-Lite, resets and the scan pins of the dispatch and of the top's first core chain and fabric
 chain are on the south edge under the dispatch. Each cluster's scan pins are on the south edge under its
 column, on M7, so that a chain runs straight north to the cluster (``runs/top_scan_pins.rst``), and so are

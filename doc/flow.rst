@@ -2,42 +2,52 @@ Layout flow
 ===========
 
 The block is built level by level: the cluster and the dispatch as hardened partitions, then the top,
-which reads the placed partitions by their abstracts. Floorplan and placement run in
-OpenROAD-flow-scripts, with the project's place-and-route tool in place of OpenROAD and the synthesized
-netlist in place of the flow's own synthesis. ``tools/README.rst`` lists the tools and their versions.
+which reads the routed partitions by their abstracts and Liberty views. Every stage from the floorplan to
+the GDS runs in OpenROAD-flow-scripts, with the project's place-and-route tool in place of OpenROAD and
+the synthesized netlist in place of the flow's own synthesis. ``tools/README.rst`` lists the tools and
+their versions.
 
 Building
 --------
 
-``make`` builds every level as far as the flow goes (now through placement). You can also build one
-stage of one level:
+``make`` builds every level to its GDS and writes the partitions' views. You can also build one stage of
+one level:
 
 ========================== ===========================================================================
 Target                      Result under ``build/LEVEL/``
 ========================== ===========================================================================
 ``synth-LEVEL``             ``synth/synth.v``, ``synth/results.txt``, ``synth/cells.txt``, ``synth/stages/``
-``floorplan-LEVEL``         ``floorplan.odb``, ``floorplan.def``: outline, macros, pin constraints, taps,
-                            power grid, scan flops swapped in
-``place-LEVEL``             ``place.odb``, ``place.def``, ``place.v``: chains stitched, placed, repaired;
-                            then ``place.png`` and the checks below
+``floorplan-LEVEL``         ``floorplan.odb``, ``.def``, ``.v``: outline, macros, pins, taps, power grid,
+                            scan flops swapped in
+``place-LEVEL``             ``place.odb``, ``.def``, ``.v``: chains stitched, placed, setup repaired
+``cts-LEVEL``               ``cts.odb``, ``.def``, ``.v``: clock tree, then setup and hold repaired
+                            against the constraints read again with the tree built
+``grt-LEVEL``               ``grt.odb``, ``.def``, ``.v``: global routes, repaired again on their
+                            parasitics
+``route-LEVEL``             ``route.odb``, ``.def``, ``.v``: detailed routes and filler cells
+``final-LEVEL``             ``final/LEVEL.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, ``.gds``: the
+                            hand-off views, the GDS merged with the cells, SRAMs and partitions
 ``abstract-LEVEL``          ``abstract/LEVEL.lef`` and the Liberty views ``LEVEL.lib`` (slow),
-                            ``LEVEL_typical.lib`` and ``LEVEL_fast.lib`` of a partition, each corner
-                            written in a session of its own
-``flow-check-LEVEL``        ``check/figures.txt`` and the reports of the placed level
+                            ``LEVEL_typical.lib`` and ``LEVEL_fast.lib`` of a routed partition, each
+                            corner written in a session of its own
+``flow-check-LEVEL``        ``check/figures.txt`` and the reports of the level at ``CHECK_AT``
+                            (``final`` by default)
+``equiv-LEVEL``             ``equiv/``: the final netlist proved equal to the RTL
 ``early-LEVEL``             ``signoff run --early`` on the placed DEF
 ``check-floorplan``         every level's floorplan and placed DEF held to ``doc/floorplan.rst``
-``ci-flow``                 all of the above for every level, the partitions side by side
+``ci-flow``                 the flow of every level to the GDS, its checks and its equivalence
 ========================== ===========================================================================
 
 The flow's working folders are ``build/LEVEL/orfs``. Every stage keeps its database there, and the
-Makefile copies the last one of each stage to ``build/LEVEL``, with a DEF beside it, because signoff and
-OpenROAD cannot read the place-and-route tool's databases.
+Makefile copies the result of each stage to ``build/LEVEL``, with a DEF and a netlist beside it, because
+signoff and OpenROAD cannot read the place-and-route tool's databases.
 
 A stage runs again only when the content of its inputs changes: the RTL, the constraints, the level's
 settings and hook scripts, the tool versions and the stamp of the stage before it. Each stage writes its
 key into ``build/LEVEL/STAGE.stamp`` when it succeeds, so a checkout with fresh file dates does not
-rebuild a ``build/`` that is still current. ``THREADS`` sets the threads of a run (8 by default);
-``ci-flow`` gives each partition 4 while they run side by side.
+rebuild a ``build/`` that is still current, and a change to the clock settings reruns the flow from the
+clock tree on. ``THREADS`` sets the threads of a run (8 by default). ``ci-flow`` runs the two partitions
+side by side at 4 threads each and the top at 8, and takes about 15 minutes.
 
 Settings
 --------
@@ -46,14 +56,53 @@ Settings
 File                             Holds
 =============================== ===================================================================
 ``flow/floorplan.mk``            every outline and region size; see ``doc/floorplan.rst``
-``flow/common.mk``               libraries and corner, scan hooks, placement settings, barred cells
+``flow/common.mk``               libraries and corners, repair margins, scan hooks, placement settings,
+                                 barred cells
+``flow/clock.mk``                the clock tree's cells, slew and skew, and its hooks
+``flow/route.mk``                routing and finishing
 ``flow/LEVEL/config.mk``         the level's outline, routing layers, pin layers and hooks
+``constraints/LEVEL.flow.sdc``   the functional constraints with scan_en free, which the flow reads
 ``flow/scripts/*_macros.tcl``    macro placement, finding SRAMs and partitions by master
 ``flow/scripts/*_pins.tcl``      pin placement
 ``flow/scripts/pdn_*.tcl``       power grids
 ``flow/scripts/scan_swap.tcl``   swaps each DFFHQNx1 to x3 for the SDFH of its size after the floorplan
 ``flow/scripts/scan_stitch.tcl`` stitches the chains by location after the first global placement
+``flow/scripts/cts_*.tcl``       the clock wire estimate before the tree, and the repair after it
+``flow/scripts/write_views.tcl`` one corner's Liberty view of a partition, and its abstract
 =============================== ===================================================================
+
+Corners and margins
+-------------------
+
+Every stage after synthesis times the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF,
+0.77 V, 25 C) for hold. The SRAMs have only a typical view, which serves both, and their delays take a
+10% derate in the constraints. Repairs keep 10 ps of setup slack and 15 ps of hold slack in hand, because
+hold inside a partition reads a few ps worse in flat timing than alone.
+
+The flow reads ``constraints/LEVEL.flow.sdc``, which is the functional file with the case analysis on
+scan_en taken off. The chains' shift paths are then timed against the core clock and get hold repair.
+scan_en itself is a constant in both sign-off modes, so its own paths to the scan enables are left out by
+a false path in that file only.
+
+Clock tree
+----------
+
+The tree is built from each level's clk pin with BUFx12, BUFx12f and BUFx16f cells in LVT, a BUFx16f at
+the root, a slew aim of 50 ps at the slow corner and a skew limit of 50 ps. The platform estimates clock
+wires at the average of the metal stack, and ``cts_prepare.tcl`` sets the estimate to M5, where the tree
+is routed (M4 and up). After the tree, ``cts_finish.tcl`` reads the flow SDC again with
+``::clock_tree_built`` set, so the port delays count from the mean register arrival, and repairs setup
+and hold with propagated clocks. The flow's own repair after the tree is switched off
+(``SKIP_CTS_REPAIR_TIMING``), since it would run against the ideal-clock port delays.
+
+The SRAMs stay on the register tree. The tree builder balances their clock pins with the registers
+around them, so no separate macro tree forms and no SRAM runs far ahead of its lane (``runs/clock_tree.rst``).
+Hold at the SRAM inputs, which need 50 ps, is left to hold repair in the channels along their pin edges.
+
+At the top the tree starts at the clk pin in the middle of the spine channel, on the south edge, and
+runs north in that channel to the dispatch's clock pin on its east edge and to the clusters' clock pins at
+the west end of the middle channel. The top's own registers are balanced to the partitions' registers,
+whose insertion delay the partitions' Liberty views carry.
 
 Scan chains are stitched by clock domain: ``TRG_SCAN_CHAINS`` in a level's settings names each domain's
 clock port and its scan port bits. A flop belongs to the clock port that its clock pin reaches through
@@ -62,11 +111,18 @@ buffers and clock gates. No chain ends on a synchronizer's first stage.
 Checks
 ------
 
-``flow-check-LEVEL`` reads the placed database with the slow corner and the level's functional and shift
-constraints, and fails on an unconstrained endpoint, a constraint that matches nothing, a macro that is not
-upright, a supply pin that is not connected, a grid that is not joined, a net with loads and no driver, more
-than 35% SLVT cells, or negative setup slack that ``signoff/pending`` does not list under the key
-``flow-LEVEL-setup``. Unrouted nets are judged from global routing on.
+``flow-check-LEVEL`` reads the level's database at ``CHECK_AT`` with the slow and fast corners, the
+extracted parasitics of the final stage, and the level's functional and shift constraints. It fails on an
+unconstrained endpoint, a constraint that matches nothing, a macro that is not upright, a supply pin that
+is not connected, a grid that is not joined, a net with loads and no driver, more than 35% SLVT cells, a
+signal net without wires or a router violation once routed, and negative setup or hold slack. A miss
+passes only while ``signoff/pending`` lists it under ``flow-LEVEL-setup``, ``flow-LEVEL-hold`` or
+``flow-LEVEL-drc``. A missing router report fails the check.
+
+``equiv-LEVEL`` proves the level's final netlist equal to its RTL with the equivalence checker, with scan_en
+held at 0 and scan_out taken off both sides, since only the stitched chains drive it. At the top the
+partitions are compared at their pins. ``make equiv-bad-input`` shows that it fails on a copy of the dispatch's
+final netlist in which the first AND2 is turned into an OR2.
 
 ``scripts/check_floorplan.py`` holds a DEF to the outline, the starting utilization of 62% (and at most 78%
 once placed), macro orientation, overlap and the room at each SRAM pin edge, the macro halos, the pin edges

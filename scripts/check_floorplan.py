@@ -14,7 +14,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # Edge of every pin: (pattern, edge); the first match counts
 PIN_SIDES = {
-    "trg_cluster": [("*", "bottom")],
+    "trg_cluster": [("issue_*", "left"), ("*", "bottom")],
     "trg_dispatch": [("ev_*", "left"), ("issue_*", "right"), ("clk", "right"), ("VDD", "any"),
                      ("VSS", "any"), ("*", "bottom")],
     "trg_top": [("ev_*", "left"), ("fire_*", "right"), ("VDD", "any"), ("VSS", "any"), ("*", "bottom")],

@@ -1,15 +1,16 @@
 # Top partition placement
 
 # The dispatch stands west of the clusters, above the AHB region. The clusters form a 2 x 2 grid: north
-# row clusters 0 and 1 upright, south row clusters 2 and 3 mirrored, so that every cluster's pins face the
-# middle channel and its SRAM row lies along the die's outer edge.
+# row clusters 0 and 1 upright, south row clusters 2 and 3 mirrored, so that every cluster's south-edge
+# pins face the middle channel and its SRAM row lies along the die's outer edge. A channel between the
+# columns takes the issue buses of clusters 1 and 3 to their west edges.
 set block [ord::get_db_block]
 set west $::env(WEST_STRIP)
 set channel $::env(CHANNEL)
 set dispatch_x $west
 set dispatch_y $::env(AHB_HEIGHT)
 set west_column [expr { $west + $::env(DISPATCH_WIDTH) + $channel }]
-set east_column [expr { $west_column + $::env(CLUSTER_WIDTH) }]
+set east_column [expr { $west_column + $::env(CLUSTER_WIDTH) + $channel }]
 set north_row [expr { $::env(CLUSTER_HEIGHT) + $channel }]
 
 set clusters {}

@@ -33,7 +33,7 @@ set_io_pin_constraint -region bottom:[expr { $::env(WEST_STRIP) + 2 }]-[expr { $
 set west_column [expr { $dispatch_east + $::env(CHANNEL) }]
 for { set bit 0 } { $bit < 4 * $chains_per_cluster } { incr bit } {
   set cluster [expr { $bit / $chains_per_cluster }]
-  set column_x [expr { $west_column + ($cluster % 2) * $::env(CLUSTER_WIDTH) }]
+  set column_x [expr { $west_column + ($cluster % 2) * ($::env(CLUSTER_WIDTH) + $::env(CHANNEL)) }]
   set slot [expr { 2 * ($bit % $chains_per_cluster) + ($cluster / 2) }]
   set in_x [expr { $column_x + 4.0 + 0.64 * $slot }]
   set out_x [expr { $column_x + 0.85 * $::env(CLUSTER_WIDTH) + 0.64 * $slot }]

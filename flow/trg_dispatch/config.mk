@@ -8,10 +8,11 @@ include $(FLOW_ROOT)/floorplan.mk
 export DIE_AREA = 0 0 $(DISPATCH_WIDTH) $(DISPATCH_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(call calc,$(DISPATCH_WIDTH) - 1.08) $(call calc,$(DISPATCH_HEIGHT) - 1.08)
 
-# Routing M1 to M6, pins on M4 and M6 (west and east), M5 (south), supply pins on M6
+# Routing M1 to M6, pins on M4 (west and east) and M5 (south), supply pins on M6. Pins on M6 lay
+# under the top's M6 straps in the spine channel and had no access point there.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export IO_PLACER_H = M4 M6
+export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export IO_CONSTRAINTS = $(FLOW_ROOT)/scripts/dispatch_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/scripts/dispatch_macros.tcl

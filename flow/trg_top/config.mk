@@ -37,3 +37,6 @@ export TRG_SCAN_CHAINS = clk:34-36 hclk:37
 
 # Port registers next to their pins
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/top_regions.tcl
+
+# Global routing keeps less in reserve than the platform, for the issue buses in the middle channel
+export FASTROUTE_TCL = $(FLOW_ROOT)/scripts/top_route_layers.tcl
