@@ -13,8 +13,9 @@ lanes         ``LANES`` of the package
 stage         the last stage reached
 wns_ns        worst setup slack at the slow corner, functional mode, placement parasitics
 tns_ns        total negative setup slack
-hold_ns       worst hold slack at the slow corner with ideal clocks (the clock tree is not built yet)
-overflow      final overflow of global placement
+hold_ns       worst hold slack: at the slow corner with ideal clocks before the clock tree, at the fast
+              corner with the tree and extracted parasitics after it
+overflow      final overflow of global placement, or of global routing from the routed runs on (tracks)
 drc           router violations (none before detailed routing)
 cells         instances without taps and fill (synthesized cells for a synthesis row)
 area_um2      standard-cell area without SRAMs and taps (with the SRAMs for a synthesis row)
@@ -28,3 +29,7 @@ Records
 - ``top_scan_pins.rst``: the top's scan outputs crossed the die; each cluster's scan pins moved under it.
 - ``lanes10_outlines.rst``: the outlines derived again at ten lanes, and the placed figures.
 - ``scan_stitch_order.rst``: chains stitched after placement, chain ends next to their pins, port regions.
+- ``clock_tree.rst``: the SRAMs left on the register tree instead of a detached macro tree, and scan_en
+  taken out of the flow's setup repair.
+- ``first_route.rst``: the first routes of every level, SRAM spacing, the dispatch's pin layer, and the
+  issue buses moved off the middle channel.
