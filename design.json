@@ -66,7 +66,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 35,
+    "seconds": 37,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -12,7 +12,7 @@ The bench places the design once, as ``dut``, and a driver on each link:
 Part                    File                              Role
 ======================  ================================  ===================================================================
 Feature engine          ``tb/trg_feature_engine.sv``      sends events only on credits held, counts ev_credit
-Order encoder           ``tb/trg_order_encoder.sv``       returns fire credits from a number of slots, can withhold them
+Order encoder           ``tb/trg_order_encoder.sv``       returns fire credits from a number of slots, can withhold them or give them one at a time
 AHB-Lite master         ``tb/trg_ahb_master.sv``          serves one transfer at a time, checks the response protocol
 Reference model         ``model/trg_model_pkg.sv``        tables, rule state and counters, fires in the order they must leave
 Test sequences          ``tb/trg_tb.sv``                  clocks, resets, table loading, control and the scoreboard
@@ -38,6 +38,7 @@ Fire link              fire_valid only while the block holds a fire credit (give
 Fires                  each fire equals the model's next fire, in event order and ascending rule number
 AHB-Lite               ERROR takes exactly two cycles; hreadyout and hresp known; no data phase longer than 200 hclk cycles; hreadyout high and hresp 0 from the third hclk edge at which hresetn is low
 End of a test          EVENTS equals the events taken, FIRES and DROPPED equal the model's, no fire is left, the feature engine holds its 16 credits again
+Throughput             the 2000 one-word events of the workload are taken at consecutive edges
 Every wait             a bound with its own message, and a watchdog of 400 us on the whole run
 =====================  ==============================================================================================
 
@@ -49,11 +50,11 @@ Runs
 ==========================  ==========================================================================================
 Run                         Content
 ==========================  ==========================================================================================
-``+test=workload``          2000 events over eight features in all four head banks, every share one word with an entry in every lane, at most one fire for each event, 1% dropped features; prints ``FIGURE event_interval_cycles``
+``+test=workload``          2000 events over eight features in all four head banks, every share one word with an entry in every lane, at most one fire for each event, 1% dropped features; prints ``FIGURE event_interval_cycles`` and fails above 1.0
 ``+test=latency``           single events on an idle block in cluster 0 lane 0, cluster 3 lane 9 and all four clusters; prints ``FIGURE fire_latency_cycles`` (the largest of nine)
-``+test=shares``            16-word shares, an empty share, 16 empty words, a share that wraps through word 0, credits withheld and given with gaps
-``+test=rules``             two rules in each of the 40 lanes with all eight terms in both groups, set and cleared back to back, then one-word shares in consecutive cycles on the same rules; rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, then 300 events back to back
-``+test=backpressure``      no fire credits at all, then credits running out with words queued and a disable followed at once by an enable
+``+test=shares``            16-word shares, an empty share, 16 empty words, a share that wraps through word 0, credits withheld and given with gaps, dependency words that differ only in their bank
+``+test=rules``             two rules in each of the 40 lanes with all eight terms in both groups, set and cleared back to back, then one-word shares in consecutive cycles on the same rules, then 60 rounds in which every lane fires once; rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, 300 events back to back, then the entry checks
+``+test=backpressure``      no fire credits at all, then credits running out with ladder words queued, single credits that refill a full fire FIFO, a disable followed at once by an enable, then each cluster's issue queue filled on its own
 ``+test=errors``            register map, every bus error, IDLE and BUSY transfers, an address phase under another slave's wait state, table writes to missing lanes and with high address bits, table writes while enabled, sweeping or busy, dropped events
 ``+test=core_reset``        core reset in mid-traffic, the first access after each reset, credits at edges 15 and 16, partners one edge apart, two-cycle pulses through and before waiting core transfers
 ``+test=fabric_reset``      fabric reset in mid-traffic with a core read, a disable and a threshold write cut by it, an address phase two edges into the reset, and accesses at hclk edge 0
@@ -68,44 +69,76 @@ Directed cases
 
 The cases below name the failing cases of the design review (items 1 to 9 and R1 to R6).
 
-=======  =======================================================================================================  ====================
+=======  =======================================================================================================  ================================
 Case     What the bench does and expects                                                                          Run
-=======  =======================================================================================================  ====================
-1        A 16-word share in clusters 0 and 1: the top lane fires on every word and lane 0's only entry is in      ``shares``, ``backpressure``
-         the last word. Fire credits are withheld for 400 cycles and then given with gaps; every fire leaves in
-         order.
+=======  =======================================================================================================  ================================
+1        A 16-word share in clusters 0 and 1: the ladder lane (the top lane, lane 3 in ``backpressure``) fires    ``shares``, ``backpressure``
+         on every word and lane 0's only entry is in the last word. Fire credits are withheld for 400 cycles and
+         then given with gaps; every fire leaves in order.
 2        A band rule (term 0 at least 100, term 1 at most 109) in both entry orders: 95, then 120 gives no fire,  ``rules``
          105 gives one fire, twice over.
-3        One-word shares with one fire for about one event in five: the mean interval between events is 1.0.     ``workload``
-4        A core read waiting when rst_n falls ends with ERROR, a fabric read stays served, and the first access     ``core_reset``, ``fabric_reset``
+3        One-word shares with one fire for about one event in five: the mean interval between events is 1.0.      ``workload``
+4        A core read waiting when rst_n falls ends with ERROR, a fabric read stays served, and the first access   ``core_reset``, ``fabric_reset``
          after the core reset gets OKAY no later than 8 hclk periods after clk edge 16. hresetn falls under a
          waiting core read and a disable; the write at hclk edge 0 afterwards is served.
-5        Disable in mid-traffic, wait for idle, rewrite thresholds, trees, words and heads, enable: every event     ``reconfigure``, ``random``
+5        Disable in mid-traffic, wait for idle, rewrite thresholds, trees, words and heads, enable: every event   ``reconfigure``, ``random``
          is judged against the tables of the moment it was taken, no credit returns while disabled, and the
          feature engine never holds more than 16 credits.
-6        After a core reset the order encoder gives a credit at edge 15 and one at edge 16: CREDITS reads 1, one   ``core_reset``
+6        After a core reset the order encoder gives a credit at edge 15 and one at edge 16: CREDITS reads 1, one  ``core_reset``
          fire leaves and the next waits. An event sent at edge 15 is not taken.
 8        An empty share, a feature with no share in any cluster, 16 empty words and a full 16-word share.         ``shares``, ``errors``
-9        A core reset at each clk cycle from 2 to 17 after the address phase of a threshold write. Whatever the    ``table_reset``
+9        A core reset at each clk cycle from 2 to 17 after the address phase of a threshold write. Whatever the   ``table_reset``
          response, two events on its two terms show the entry wholly old or wholly new; an OKAY means new.
-R1       No fire credits: event 0 fires once in cluster 0, then 200 one-word events fire nothing. The ingress      ``backpressure``
-         fills; when credits return, all 201 events complete, and 90 more events then fire in every cluster in order.
-R3       Credits run out with ladder words queued, CONTROL is written 0 and at once 1: STATUS shows pending,        ``backpressure``
+R1       No fire credits: event 0 fires once in cluster 0, then 200 one-word events fire nothing. The ingress     ``backpressure``
+         fills; when credits return, all 201 events complete, and 90 more events then fire in every cluster in
+         order.
+R3       Credits run out with ladder words queued, CONTROL is written 0 and at once 1: STATUS shows pending,      ``backpressure``
          CONTROL reads 1 and a table write ends with ERROR. Written 0 while pending, the block disables at once.
          When credits return, the sweep runs and the next events are judged from cleared rules.
-R4       The feature engine and the order encoder leave reset one edge before and one edge after the block:        ``core_reset``
+R4       The feature engine and the order encoder leave reset one edge before and one edge after the block:       ``core_reset``
          CREDITS reads the six credits given and the feature engine holds 16.
-R5       A two-cycle rst_n pulse at 8 points through a waiting CONTROL write or STATUS read: every transfer ends,   ``core_reset``
-         and CONTROL reads 0 afterwards and still 40 cycles later, so no command runs twice. A core transfer
-         that starts 1 to 6 cycles into a pulse ends with ERROR.
-R6       hresetn rises at a falling edge of hclk and a DATA1 write has its address phase at the next edge: it is   ``fabric_reset``
+R5       A two-cycle rst_n pulse at 8 points through a waiting CONTROL write or STATUS read: every transfer       ``core_reset``
+         ends, and CONTROL reads 0 afterwards and still 40 cycles later, so no command runs twice. A core
+         transfer that starts 1 to 6 cycles into a pulse ends with ERROR.
+R6       hresetn rises at a falling edge of hclk and a DATA1 write has its address phase at the next edge: it is  ``fabric_reset``
          served with at most three wait states and reads back. A core read at edge 0 is served too.
-=======  =======================================================================================================  ====================
+=======  =======================================================================================================  ================================
+
+Cases added for the mutant survivors
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=============  ================================================================================================  ================
+Case           What the bench does and expects                                                                   Run
+=============  ================================================================================================  ================
+Rate           The workload's one-word events must be taken at consecutive edges, as the interface               ``workload``
+               specification promises for one-word shares with at most one fire.
+Issue queues   Fires wait for credits while one cluster gets a two-word share and the others word 0. That        ``backpressure``
+               cluster uses its issue credits twice as fast, so the walker stops on its credits alone with its
+               queue full. A credit too many would push a word into the full queue and lose one. Each of the
+               four clusters is filled in turn, then every fire must leave in order.
+Full FIFO      The ladder of the backpressure run fires in lane 3 of cluster 0, and its lane 0 rule falls, so    ``backpressure``
+               every ladder event has a fire in cluster 0. After the lane's fire FIFO is full, 24 single fire
+               credits 100 cycles apart let one fire leave at a time, and the FIFO is full again at each of its
+               20 slots in turn.
+Banks          In every cluster, word 50 and the words 256, 512 and 768 above it are written in bank order,      ``shares``
+               then word 819 and word 51 in reverse order. Each word names its own rule of lane 2, so a write
+               that also lands in another bank fires the wrong rule.
+Tag cycle      After the lane runs, 60 rounds clear and set one term, so every lane fires once a round. The 13   ``rules``
+               quiet events (no share in any cluster) of each 20 rounds move the event tag by 5 from one pass
+               over the 20 fire FIFO slots to the next, so in three passes every slot of every lane holds a
+               fire with each tag bit at 0 and at 1.
+Entry checks   Seven entries (cluster 0 lane 3 rule 61, lane 4 rule 33, lane 6 rule 63, lane 9 rule 19, cluster  ``rules``
+               1 lane 2 rule 21, cluster 3 lane 0 rule 43 and lane 9 rule 25) run the lane sequence on all
+               eight terms with a quiet event after each event, so every read comes from the entry and not from
+               the forward path. Rule 51 of cluster 0 lane 9, which differs from rule 19 only in index bit 5,
+               then fires on its own while rule 19 holds a result of 1. After a new enable with rearm 255, each
+               entry must not fire after 254 false evaluations and must fire after the 255th.
+=============  ================================================================================================  ================
 
 Running the bench
 -----------------
 
-``make bench`` builds the bench in Verilator with the options that sign-off uses and runs every entry of ``design.json``, printing each run's verdict, time and figures. ``make bench-four-state`` runs the same entries in the four-state simulator. The Makefile takes both from ``tb/bench.mk``, and ``tools/`` holds the simulator's own options. A single run can be repeated by hand:
+``make -f tb/bench.mk bench`` builds the bench in Verilator with the options that sign-off uses and runs every entry of ``design.json``, printing each run's verdict, time and figures. ``make -f tb/bench.mk bench-four-state`` runs the same entries in the four-state simulator, and ``tools/`` holds the simulator's own options. Add ``BUILD=build/NAME`` to keep the output apart from other work. A single run can be repeated by hand:
 
 .. code-block:: sh
 
@@ -125,9 +158,48 @@ event_interval_cycles (workload)       1.000         at most 1.0
 fire_latency_cycles (latency)          14            at most 18
 =====================================  ============  ============
 
-All twelve runs pass in Verilator, in sign-off's bench check (33 s of simulation in all) and in the four-state simulator.
+All twelve runs pass in Verilator, in sign-off's bench check (36.6 s of simulation in all, against the limit of 40 s) and in the four-state simulator. The runs reach 99.8% of the RTL's lines (814 of 816) and 99.7% of its branches (325 of 326).
 
-The benches catch 26 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. The survivors are four per-entry faults of the rule state (a state bit, an entry's clock gate and a read select of rules that no run uses, and a false count bit that only a count above 127 shows), a head-tag bit of one lane's fire FIFO, a fire FIFO write enable that only saves power, and an extra issue credit to cluster 1 after reset that no run shows.
+======================  ===================  ===================  ==========================
+Level                   All modules          Control logic        Before the added cases
+======================  ===================  ===================  ==========================
+trg_top                 30 of 30             20 of 20             26 of 30, 18 of 20
+trg_dispatch            29 of 30             20 of 20             28 of 30, 17 of 20
+trg_cluster             30 of 30             18 of 20             26 of 30, 18 of 20
+======================  ===================  ===================  ==========================
+
+Mutant survivors
+----------------
+
+Three survivors are left. None of them changes what the ports show, so no test can catch them. Sign-off also sets aside one cluster mutant, a clock gate's test enable stuck at 0, which shows only in scan mode.
+
+=================================================  ===========================================================================
+Survivor                                           Reason
+=================================================  ===========================================================================
+``trg_dispatch_command.sv:64``, the command        ``table_address`` is loaded in the host's control block when the command is
+address loaded whenever ``table_valid`` is low     captured, a cycle before ``table_valid`` rises, and holds until the next
+(dispatch)                                         capture. No capture can come before the dispatch has carried the command
+                                                   out, because the host waits for the block to be idle first. The address
+                                                   that is loaded is therefore the same in every cycle.
+``trg_cluster.sv:107``, ``threshold_low`` loaded   The two beats of a threshold write leave the dispatch in consecutive
+by every admitted word (cluster)                   words of one command, and no other word can come between them, because
+                                                   table writes, sweeps and events never overlap. Beat 0 always reloads the
+                                                   register, and the entry is written from it in the cycle after beat 1, so
+                                                   a word loaded at any other time is never written.
+``trg_collector.sv:182``, ``quiet`` that ignores   The cluster's idle flag would rise one cycle early, while its last record
+``record_valid`` (cluster, in ``u_cluster_0``)     is on its way to the merge. The block is idle only when the merge is also
+                                                   empty and every other cluster is idle. The merge takes cluster 0 first
+                                                   for every event, so at that moment the other clusters' records of the
+                                                   same event are either waiting in the merge or not yet sent. The early
+                                                   flag therefore never reaches STATUS or the control.
+=================================================  ===========================================================================
+
+Weaknesses known by reasoning
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The rule state holds 2560 entries. A rule costs at least two TABLE writes (a threshold word and a tree word) of about 34 clk cycles each, so checking every entry would take about 175,000 cycles, several times the whole bench. The runs use fewer than 200 entries. The seven entries of the entry checks were chosen after the earlier mutant runs, so a fault in a single entry that no run uses, such as a stuck state bit, a stuck clock gate or a wrong read select, is not caught. The stored result bit stuck at 0 cannot be seen at all, because a rule that may fire is never armed with a result of 1.
+
+A full fire FIFO is refilled at every slot only in lane 3 of cluster 0. In the other lanes a FIFO is full, if at all, only at the slots that the traffic happens to reach, so a write that lands on a full FIFO's head in one of those lanes may go unseen. The tag cycle covers every slot and tag bit in all 40 lanes.
 
 Not covered
 -----------
