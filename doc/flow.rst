@@ -106,7 +106,10 @@ whose insertion delay the partitions' Liberty views carry.
 
 Scan chains are stitched by clock domain: ``TRG_SCAN_CHAINS`` in a level's settings names each domain's
 clock port and its scan port bits. A flop belongs to the clock port that its clock pin reaches through
-buffers and clock gates. No chain ends on a synchronizer's first stage.
+buffers and clock gates. No chain ends on a synchronizer's first stage. Every scan_in and scan_out port
+gets a buffer of its own (``SCAN_PORT_BUFFER``) when the chains are stitched, unless the flow's port
+buffering has already put one there, and the repairs keep it (dont_touch). Without it a chain's last
+flop can drive scan_out and its own logic together, which sign-off's electrical check fails.
 
 Checks
 ------

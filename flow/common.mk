@@ -38,6 +38,7 @@ export HOLD_SLACK_MARGIN = 15
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -80,6 +80,20 @@ proc port_net { block name } {
   return $bterm
 }
 
+# Put a buffer between a scan port and its net, at the port's place inside the core. Signoff wants a
+# buffer at every port, and a chain's end flop often drives logic of its own beside scan_out.
+proc add_port_buffer { block bterm name } {
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 foreach entry $::env(TRG_SCAN_CHAINS) {
   lassign [split $entry :] clock bits
   if { ![dict exists $domains $clock] } {
@@ -137,11 +151,15 @@ foreach entry $::env(TRG_SCAN_CHAINS) {
       }
     }
     if { [llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "A"
-         && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
-      set output [[[lindex $loads 0] getInst] findITerm Y]
-      if { [$output getNet] ne "NULL" } {
-        set previous [$output getNet]
-      }
+         && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]
+         && [[[[lindex $loads 0] getInst] findITerm Y] getNet] ne "NULL" } {
+      set previous [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      set in_buffer [[lindex $loads 0] getInst]
+    } else {
+      set in_buffer [add_port_buffer $block $in_port "scan_in_buffer_$bit"]
+      [$in_buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_in_buffered_$bit"]
+      [$in_buffer findITerm Y] connect $previous
     }
 
     # Chain the flops
@@ -152,7 +170,7 @@ foreach entry $::env(TRG_SCAN_CHAINS) {
       set previous [[$inst findITerm QN] getNet]
     }
 
-    # End on scan_out, through its port buffer if there is one; remove the tie cell that held it
+    # End on scan_out through its port buffer
     set out_port [port_net $block "scan_out\[$bit\]"]
     set held [$out_port getNet]
     set sink $out_port
@@ -163,6 +181,16 @@ foreach entry $::env(TRG_SCAN_CHAINS) {
           set held [$sink getNet]
         }
       }
+    }
+
+    # Add the port buffer where the flow has none; the tie cell then stays on the old net
+    if { $sink eq $out_port } {
+      set buffer [add_port_buffer $block $out_port "scan_out_buffer_$bit"]
+      set port_side [odb::dbNet_create $block "scan_out_buffered_$bit"]
+      $out_port disconnect
+      $out_port connect $port_side
+      [$buffer findITerm Y] connect $port_side
+      set sink [$buffer findITerm A]
     }
     $sink disconnect
     $sink connect $previous
@@ -180,6 +208,10 @@ foreach entry $::env(TRG_SCAN_CHAINS) {
         odb::dbNet_destroy $held
       }
     }
+
+    # Keep both port buffers through the repairs
+    $in_buffer setDoNotTouch 1
+    [$sink getInst] setDoNotTouch 1
     utl::info FLW 913 "scan_stitch: chain $bit on $clock has [llength $members] flops"
   }
 }
