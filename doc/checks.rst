@@ -1,0 +1,231 @@
+Project checks
+==============
+
+Bradawl-TRG is signed off level by level: the dispatch, the cluster and the top each have a configuration of
+their own, and the top reads the partitions through their abstracts. Some targets of the specification span
+the levels (the SLVT share, the cell count, the clock insertion delay), some need the levels joined (flat
+timing, the scan chains through the partitions), and some are not measured by sign-off at all (the top's
+channels). The scripts below cover them. Each reads what the flow left under ``build/``, works in
+``build/checks/``, prints its progress, and ends with one line that starts with ``PASS`` or ``FAIL`` and gives
+its figure. A missing or unreadable input, a crash or a time-out is a failure, never a pass.
+
+``checks.mk`` holds the make targets. The simulator's and the router's own command lines stand in
+``tools/checks.mk``.
+
+Checks and limits
+-----------------
+
+=====================  ==========================================  ===================  ======================================
+Check                  Holds                                       Limit                From
+=====================  ==========================================  ===================  ======================================
+``slvt_share``         SLVT cells among the standard cells of the  at most 35%          Requirements, section Targets
+                       block, each cluster copy counted
+``cell_count``         standard cells of the block against the     275,000, by the      Requirements, opening paragraph and
+                       ``LANES`` rule                              ``LANES`` rule       section Function
+``top_channels``       width of every channel between two          at most 12 um        Requirements, section Targets
+                       partitions, measured in the top's DEF
+``flat_timing``        setup and hold slack of the joined levels,  no negative slack    Requirements, sections Targets and
+                       both modes at SS and FF, by level crossing  outside pending      Verification and sign-off
+``clock_tree``         insertion delay from the top's clk pin to   640 ps, skew 120 ps  Requirements, section Targets
+                       every flop and SRAM, and their skew
+``scan_shift``         a pattern shifted through all 38 chains     every chain's        Requirements, section Verification
+                       of the placed netlists                      length and pattern   and sign-off; plan, Scan and test
+=====================  ==========================================  ===================  ======================================
+
+The starting utilization of 62% in each partition and the die ratio are held by ``scripts/check_floorplan.py``
+(``doc/flow.rst``, section Checks), so ``top_channels`` adds only the measured channels. That script holds
+the die to a ratio of 1.5 to 1.7. The die height is fixed by two rows of clusters, and its width moves in
+steps of one dispatch SRAM column with its pin channel (about 26 um, or 0.07 of the ratio), so a band of 0.1
+either side of 1.6 admits one such step while the outline stays about 1.6 to 1.
+
+Running them
+------------
+
+``make checks`` runs every check on the placed levels, and ``make checks-bad-input`` shows each check failing
+on its bad input. Where the Makefile does not include ``checks.mk``, run ``make -f checks.mk checks``.
+``CHECK_STAGE`` names the stage whose files are read (``place`` by default, so ``build/LEVEL/place.v`` and
+``place.def``), and ``make checks CHECK_STAGE=cts`` reads the clock-tree stage.
+
+=================================  ==============================================================  ======
+Target                             Runs                                                            Time
+=================================  ==============================================================  ======
+``check-slvt-share``               ``scripts/check_slvt_share.py`` on the three netlists           2 s
+``check-cell-count``               ``scripts/check_cell_count.py`` on the three netlists           2 s
+``check-top-channels``             ``scripts/check_top_channels.py`` on the top's DEF              1 s
+``check-scan-shift``               ``scripts/check_scan_shift.py`` and the simulator               15 s
+``check-flat-timing``              ``scripts/check_flat_timing.tcl`` in four ``sta`` sessions      6 min
+                                   (12 min with propagated clocks)
+``check-clock-tree``               ``scripts/check_clock_tree.tcl`` on the joined levels, SS and   12 min
+                                   FF side by side
+``check-clock-tree-partitions``    the same script on each partition's clock-tree database         20 s
+``check-clock-tree-sample``        the same script on a tree that the flow builds for its small    2 min
+                                   example design, to see the check pass
+=================================  ==============================================================  ======
+
+The targets copy each level's netlist and DEF to ``build/checks/levels/`` once the stage's stamp shows that
+the flow has finished it, and fail while a level is being rebuilt, so one check never mixes two runs.
+
+Once the levels are routed, point the timing checks at the extracted parasitics and the propagated clocks,
+with ``LEVEL`` and ``CORNER`` standing for the level and the corner in the path:
+
+.. code-block:: sh
+
+   make check-flat-timing CHECK_STAGE=final CLOCK_TREE_BUILT=1 \
+     FLAT_SPEF=build/signoff/LEVEL/parasitics/CORNER.spef
+
+Cells and threshold voltages
+----------------------------
+
+``slvt_share`` and ``cell_count`` read the netlists of the three levels and expand the hierarchy from
+``trg_top``, so every cell of a cluster counts four times. Taps, fill and decap cells are left out, and so are
+the SRAMs. A cell is SLVT, LVT or RVT by its name's ending (``_ASAP7_75t_SL``, ``_L``, ``_R``). The
+specification leaves LVT free, so its share and the RVT share are only reported.
+
+``LANES`` is read from ``rtl/trg_pkg.sv`` and may be 4 to 10. The cells of one lane are estimated from the
+cluster's netlist as the cluster's cells times the share of its flops that sit in lanes, divided by ``LANES``.
+The check fails when the block is above 275,000 cells and one lane fewer would come nearer, or below it and
+one lane more would come nearer. It prints the gap to 275,000 in every case.
+
+Channels
+--------
+
+``top_channels`` reads the placed top and the partitions' abstract LEFs, and measures the gap between every
+two partitions that face each other with nothing between them. Partitions that abut (clusters 0 and 1, and 2
+and 3) form no channel. The strips along the die edges hold the event port, the AHB-Lite region and the fire
+port, and are reported but not held to 12 um. The east strip is 15.12 um wide for the fire port registers.
+
+Flat timing
+-----------
+
+``flat_timing`` links the top's netlist with the dispatch's under ``u_dispatch`` and the cluster's under
+``u_cluster_0`` to ``u_cluster_3``, reads the SRAMs' Liberty and each level's parasitics (a partition's once
+for every copy, with ``read_spef -path``), and reads the top's constraints of one mode. Each mode and corner
+runs in a session of its own. The SRAMs get the 10% derate of their typical-only views, as in the partitions'
+own constraints, because the top's file names no SRAM. Every endpoint's worst path is sorted by the level it
+starts in and the level it ends in, and the worst setup and hold slack of each crossing is printed, so a
+crossing whose paths are all beaten by another crossing into the same endpoints is not shown.
+
+Until the levels are routed, ``scripts/check_flat_timing_estimate.tcl`` writes each placed level's wires as
+SPEF from the placement (``set_wire_rc`` and ``estimate_parasitics``), and the clocks are ideal. The report
+says so. The session fails when drivers without parasitics pass 1% of the cells, which happens when a SPEF
+belongs to an older netlist.
+
+A negative slack fails the check unless ``signoff/pending`` lists it under ``flat_timing CHECK MODE CORNER``,
+for example ``flat_timing hold func FF``.
+
+Clock tree
+----------
+
+``clock_tree`` propagates the clock through the built trees and takes the late arrival of the rising edge at
+every flop and SRAM clock pin of ``clk``. Clock gates pass the clock on and are not counted as sinks. The
+insertion delay is the latest arrival and the skew is the latest less the earliest, both at one corner. The
+check fails when any net still drives more than 200 sinks, because the tree is then not built.
+
+For the whole block it reads the netlists and parasitics as ``flat_timing`` does, against 640 ps and 120 ps.
+Each partition alone is held to its share of the plan (section Clock): 330 ps from its clock pin and 60 ps
+of skew.
+
+Scan shift
+----------
+
+``scan_shift`` first traces every chain back from ``scan_out[k]`` to ``scan_in[k]`` through the three
+netlists, across the partitions' scan pins, counting the scan flops and the inversions (every ``SDFH`` flop
+drives its next one from QN). It fails when a chain does not end on its own ``scan_in`` pin, holds more than
+3,000 flops, or when a scan flop is on no chain. It then writes a bench that holds ``scan_en`` at 1, runs
+``clk`` and ``hclk`` together at 100 MHz, and drives a random pattern into all 38 chains at once, longer than
+the longest chain by 64 bits. The simulation is four-state, with the kit's cell models (for the LVT and SLVT
+cells, copies of the RVT models renamed at run time under ``build/checks/``) and the SRAM models of the
+testbench. Each chain must show its input pattern at ``scan_out``, delayed by its length and inverted when its
+inversions are odd, from the first bit after the unknown start.
+
+Results
+-------
+
+The checks of commit 3b46a21 were run on the placed levels (``CHECK_STAGE=place``), with wire estimates and
+ideal clocks. The clock tree check was also run on the levels' clock-tree stage (``CHECK_STAGE=cts``).
+
+====================  ========================================================================  ======
+Check                 Figure                                                                    Result
+====================  ========================================================================  ======
+``slvt_share``        2.8% SLVT of 210,445 cells (LVT 3.7%, RVT 93.5%)                          PASS
+``cell_count``        210,445 cells, 64,555 (23.5%) below 275,000, with ``LANES`` at 10         PASS
+``top_channels``      four channels of 11.88 um; clusters 0 and 1, and 2 and 3, abut            PASS
+``flat_timing``       worst setup +9.1 ps (func SS, ``u_cluster_3 > top``), worst hold +2.7 ps  PASS
+                      (func FF, inside the clusters)
+``clock_tree``        placed levels: no tree, 7,109 clock pins on one net                       FAIL
+``clock_tree``        clock-tree stage, whole block: 828.6 ps and 149.8 ps of skew (SS),        FAIL
+                      638.8 ps and 166.1 ps (FF)
+``clock_tree``        clock-tree stage, each partition alone at SS: cluster 299.8 ps and 21.4   PASS
+                      ps, dispatch 293.7 ps and 13.8 ps (FF: 188.8 and 32.3, 193.5 and 21.4)
+``scan_shift``        38 of 38 chains, 78,773 flops, longest 2,327                              PASS
+====================  ========================================================================  ======
+
+Flat timing of the placed levels by mode and corner:
+
+======  ======  ==========  =========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  =========
+func    SS      +9.1        +23.6
+func    FF      +229.2      +2.7
+shift   SS      +600.8      +23.6
+shift   FF      +759.7      +2.7
+======  ======  ==========  =========
+
+Clock arrival at the clock-tree stage of the whole block, at the slow corner:
+
+============  ======  ========  ========
+Level         Sinks   Min (ps)  Max (ps)
+============  ======  ========  ========
+trg_top       1,508   698.0     828.6
+u_dispatch    2,516   707.1     795.4
+u_cluster_0   18,629  680.4     728.6
+u_cluster_1   18,629  726.6     774.7
+u_cluster_2   18,629  678.8     726.9
+u_cluster_3   18,629  726.6     774.7
+============  ======  ========  ========
+
+Each cluster spreads over 48 ps and the dispatch over 88 ps, but every partition's sinks start about 370 ps
+to 420 ps after the top's clk pin, against the plan's 250 ps to a partition's clock pin, and the top's own
+registers are balanced late to meet them.
+
+These clock figures rest on the wire estimate from each level's DEF, which overstates a tree. The cluster
+alone reads as follows on the same tree. The extracted row comes from one session of OpenRCX
+(``extract_parasitics`` with the platform's rules) on the routed cluster, outside the make targets.
+
+=============================================  ======================  ======================
+Parasitics of the cluster alone                SS insertion and skew   FF insertion and skew
+=============================================  ======================  ======================
+estimate from the DEF, as the flat checks use  369.2 ps, 73.5 ps       269.2 ps, 85.9 ps
+estimate of the router on its own database     299.8 ps, 21.4 ps       188.8 ps, 32.3 ps
+extracted from the routed DEF                  269.1 ps, 26.9 ps       162.0 ps, 22.4 ps
+=============================================  ======================  ======================
+
+The whole block's insertion delay and skew are therefore upper bounds until every level has extracted
+parasitics, and only a run with those can pass or fail the block against 640 ps and 120 ps for good.
+
+Flat timing was also run on the clock-tree stage with propagated clocks (``CHECK_STAGE=cts
+CLOCK_TREE_BUILT=1``), on the same estimates. It fails: setup -44.8 ps at func SS from the top into
+``u_cluster_0`` (the top's clock reaches the clusters late), and hold -42.0 ps at FF inside the top, -19.8 ps
+inside the clusters and -18.2 ps inside the dispatch. Hold repair after the tree and extracted clock wires
+will both change these figures.
+
+Every figure here rests on wire estimates and on the SRAMs' typical-only views, so all are estimates.
+
+Bad inputs
+----------
+
+Each check has a bad input under ``tests/cases/CHECK/`` and a target ``check-NAME-bad-input`` that expects
+the failure and its message.
+
+=====================  ==============================================  ============================================
+Check                  Bad input                                       Expected failure
+=====================  ==============================================  ============================================
+``slvt_share``         ``slvt_heavy.v``: four of six cells SLVT        ``FAIL  slvt_share 66.7%``
+``cell_count``         ``small_block.v`` with ``LANES = 8``            ``LANES = 9 would come nearer``
+``top_channels``       ``wide_channel.def``: a 28.08 um spine channel  ``FAIL  top_channels ... 28.08 um``
+``flat_timing``        ``slow_crossing.v``: a cluster input behind 60  ``FAIL  flat_timing func SS setup -718.2 ps``
+                       buffers
+``clock_tree``         ``skewed_tree.v``: one branch of 40 buffers     ``FAIL  clock_tree SS insertion 971.7 ps``
+``scan_shift``         ``se_tied_low.v``: a flop whose scan enable is  ``FAIL  chain 1: ... bits wrong``
+                       tied low
+=====================  ==============================================  ============================================
