@@ -11,6 +11,9 @@ COPIES := $(CHECKS)/levels
 CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(COPIES)/$(level).$(CHECK_STAGE).v)
 CASES := tests/cases
 
+# A timing session that runs past this is stopped, and the check fails for want of a verdict
+TIME_LIMIT := timeout 2700
+
 .PHONY: checks checks-bad-input
 .PHONY: check-slvt-share check-slvt-share-bad-input check-cell-count check-cell-count-bad-input
 .PHONY: check-top-channels check-top-channels-bad-input
@@ -119,7 +122,7 @@ check-flat-timing: $(CHECK_NETLISTS) $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreac
 	  spefs="$(call flat_spefs,SS)"; [ $$corner = FF ] && spefs="$(call flat_spefs,FF)"; \
 	  MODE=$$mode CORNER=$$corner TOP=trg_top NETLISTS="$(CHECK_NETLISTS)" SPEFS="$$spefs" \
 	    ESTIMATED=$(FLAT_ESTIMATED) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SDC=constraints/trg_top.$$mode.sdc \
-	    REPORT_DIR=$$folder sta -no_splash -exit scripts/check_flat_timing.tcl > $$folder/flat_timing.log 2>&1 & \
+	    REPORT_DIR=$$folder $(TIME_LIMIT) sta -no_splash -exit scripts/check_flat_timing.tcl > $$folder/flat_timing.log 2>&1 & \
 	done; wait; \
 	status=0; for run in $(FLAT_RUNS); do \
 	  log=$(CHECKS)/flat_timing/$$run/flat_timing.log; \
@@ -138,7 +141,7 @@ check-flat-timing-bad-input:
 # Clock insertion delay and skew of the whole block, from the top's clk pin, at both corners.
 # Run it with CHECK_STAGE set to a stage whose netlists hold the clock trees.
 CLOCK_CHECK = env CLOCK=clk LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 SDC=constraints/trg_top.func.sdc TOP=trg_top \
-  NETLISTS="$(CHECK_NETLISTS)" sta -no_splash -exit scripts/check_clock_tree.tcl
+  NETLISTS="$(CHECK_NETLISTS)" $(TIME_LIMIT) sta -no_splash -exit scripts/check_clock_tree.tcl
 
 check-clock-tree: $(CHECK_NETLISTS) $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreach level,$(CHECK_LEVELS),$(ESTIMATES)/$(level).$(CHECK_STAGE).spef))
 	@mkdir -p $(CHECKS)/clock_tree
@@ -158,7 +161,7 @@ check-clock-tree-partitions:
 	  log=$(CHECKS)/clock_tree/$$level.$$corner.log; \
 	  CORNER=$$corner CLOCK=clk LATENCY_LIMIT_PS=330 SKEW_LIMIT_PS=60 SDC=constraints/$$level.func.sdc \
 	    TOP=$$level ODB=$(BUILD)/$$level/cts.odb \
-	    $(CLOCK_TREE_DB_CMD) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	    $(TIME_LIMIT) $(CLOCK_TREE_DB_CMD) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
 	  grep -E "^(clock_tree|note|level|$$level|PASS|FAIL)" $$log; grep -q "^PASS" $$log || status=1; \
 	done; done; exit $$status
 

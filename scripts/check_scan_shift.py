@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 CHAIN_MAX = 3000
+TIME_LIMIT_S = 900
 PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 KEYWORDS = {"input", "output", "inout", "wire", "supply0", "supply1", "tri", "reg"}
@@ -358,7 +359,12 @@ def main():
     print(f"simulating {cycles} shift cycles: {' '.join(command)}")
     log_path = os.path.join(options.work, "simulation.log")
     with open(log_path, "w") as log:
-        result = subprocess.run(command, cwd=options.work, stdout=log, stderr=subprocess.STDOUT)
+        try:
+            result = subprocess.run(command, cwd=options.work, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=TIME_LIMIT_S)
+        except subprocess.TimeoutExpired:
+            print(f"FAIL  scan_shift: the simulation ran past {TIME_LIMIT_S} s (see {log_path})")
+            return 1
     samples = {}
     with open(log_path) as log:
         for line in log:
