@@ -7,6 +7,7 @@ EQUIV_BOXES_trg_top := trg_dispatch trg_cluster
 EQUIV_CLOCKS_trg_cluster := clk
 EQUIV_CLOCKS_trg_dispatch := clk
 EQUIV_CLOCKS_trg_top := clk hclk
+EQUIV_RESETS_trg_top := rst_n: 0, hresetn: 0
 EQUIV_WALL ?= 1800
 
 # Prove one level: $(1) level, $(2) netlist, $(3) suffix of the work folder
@@ -33,6 +34,7 @@ define equiv_run
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS_$(1)))]"; \
 	   echo "constants: {scan_en: 0}"; \
+	   $(if $(EQUIV_RESETS_$(1)),echo "reset: {$(EQUIV_RESETS_$(1))}"; echo "reset_cycles: 8";) \
 	   $(if $(word 2,$(EQUIV_CLOCKS_$(1))),echo "control_rule: off";) \
 	   echo "hints: ['in/stages']"; \
 	   echo "report_json: 'report.json'"; \
