@@ -244,11 +244,13 @@ equiv-bad-input:
 equiv-changed-gate:
 	$(call equiv_run,trg_dispatch,$(BAD_NETLIST),_bad_input)
 
-# Picture of the placed top for the README
-doc/images/trg_top.png: place-trg_top
+# Picture of the routed top for the README, from the merged GDS so that the partitions' wires show
+KLAYOUT ?= klayout
+IMAGE_LAYERS := 40 50 60 70
+doc/images/trg_top.png: final-trg_top flow/scripts/gds_image.py
 	@mkdir -p doc/images
-	DEF=$(BUILD)/trg_top/place.def IMAGE=$@ LEFS="$(LEFS_trg_top)" RESOLUTION=1.0 \
-	  $(OPENROAD_CMD) flow/scripts/save_image.tcl > $(BUILD)/trg_top/doc_image.log 2>&1
+	$(KLAYOUT) -zz -r flow/scripts/gds_image.py -rd gds=$(BUILD)/trg_top/final/trg_top.gds -rd image=$@ \
+	  -rd width=900 -rd layers="$(IMAGE_LAYERS)" > $(BUILD)/trg_top/doc_image.log 2>&1
 
 # Floorplan and scan targets of every placed level
 check-floorplan:
@@ -275,9 +277,7 @@ check-tools:
 # Continuous integration: every level at full size through routing, fill and GDS, the partitions side by
 # side at 4 threads each and the top at 8; then the checks of each routed level and the equivalence of
 # each final netlist with the RTL
-# The top goes as far as it has routed: its global route still overflows (signoff/pending), so CI
-# takes it through the clock tree and judges that database until it first routes.
-TOP_REACHED ?= cts
+TOP_REACHED ?= final
 
 ci-flow:
 	$(MAKE) --no-print-directory -j2 THREADS=4 abstract-trg_cluster abstract-trg_dispatch

@@ -116,10 +116,23 @@ clusters 0 and 2 therefore cross only the spine channel, straight into the clust
 of clusters 1 and 3 run along the middle channel (330 wires) and turn into the column channel. The
 middle channel then carries those two buses and the fire streams, about 400 wires. Events enter on the west edge at the dispatch's mid-height, fires leave at the north end of the east
 edge, and AHB-Lite, resets and the scan pins of the dispatch and of the top's first core chain and fabric
-chain are on the south edge under the dispatch. Each cluster's scan pins are on the south edge under its
-column, on M7, so that a chain runs straight north to the cluster (``runs/top_scan_pins.rst``), and so are
-those of the top's two chains over the merge queues and the fire port. clk is on the south edge in the middle of the
-spine channel.
+chain are on the south edge under the dispatch. clk is on the south edge in the middle of the spine
+channel.
+
+Each cluster's chains come in at the south end of the channel on the west of its column and leave at the
+channel on its east, on M5, next to the cluster's own scan inputs and outputs at the two ends of its inner
+edge. Clusters 0 and 2 take their inputs in the spine channel and give their outputs in the column
+channel, and clusters 1 and 3 take theirs in the column channel and give them in the east strip. The
+pins of the top's chain over the merge queues are in the column channel, and those of its chain over the
+fire port are in the east strip. The pins stay clear of the top's M5 straps by 0.15 um. Scan pins must
+not be placed on the die edge under a cluster: only M7 reaches them there, and the buffer that the flow
+puts at every port then lands in a channel, with a horizontal wire under the cluster where no layer has
+a track. Pins on M7 under the clusters overflowed global routing by 2,037 tracks (``runs/top_route.rst``).
+
+The cluster columns stand at x 145.440 and 381.216 um, 0.018 and 0.030 um east of where the widths above
+put them. ``flow/scripts/top_macros.tcl`` moves each column by less than one M5 pitch until the cluster's
+inner-edge pins on M5 lie on the top's M5 tracks, because the router finds no access point for a pin off
+its track.
 
 The placer puts the merge queues in the middle channel, next to the clusters' fire record pins, and not in
 the east strip: each queue then takes its cluster's records over a short wire, and only the merged stream

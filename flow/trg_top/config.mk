@@ -40,3 +40,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/top_regions.tcl
 
 # Global routing keeps less in reserve than the platform, for the issue buses in the middle channel
 export FASTROUTE_TCL = $(FLOW_ROOT)/scripts/top_route_layers.tcl
+
+# Repair hold with 25 ps in hand, not 15. A partition's scan input has over 100 ps of hold time in its
+# Liberty view, and with 15 the routed top missed hold by 2 ps from scan_in[33] to the dispatch.
+export HOLD_SLACK_MARGIN = 25
