@@ -33,3 +33,5 @@ Records
   taken out of the flow's setup repair.
 - ``first_route.rst``: the first routes of every level, SRAM spacing, the dispatch's pin layer, and the
   issue buses moved off the middle channel.
+- ``top_route.rst``: the top's scan pins moved off the die edge under the clusters, the cluster columns
+  put on the top's M5 tracks, and the first clean route of the top.

@@ -24,3 +24,6 @@ first_route,9de19dc,10,trg_top,global route,,,,23933,,,,four issue buses in the 
 issue_pins_west,c88c565,10,trg_dispatch,final,0.028,0.000,0.001,0,0,13319,1903,SRAM pairs 0.216 um apart; issue pins on M4 around the channel
 issue_pins_west,c88c565,10,trg_cluster,final,0.042,0.000,0.011,0,0,56025,10742,issue pins on the west edge; 180.36 um high
 issue_pins_west,c88c565,10,trg_top,global route,,,,2037,,,,overflow at the south-edge M7 scan pins under the clusters
+scan_port_buffers,6bfa909,10,trg_dispatch,final,0.027,0.000,0.007,0,0,13307,1911,a buffer at every scan port; runs/top_route.rst
+scan_port_buffers,6bfa909,10,trg_cluster,final,0.052,0.000,0.010,0,0,57301,10858,
+top_route,fd2dd10,10,trg_top,final,0.107,0.000,0.005,0,0,11430,1542,scan pins in the channels on M5; cluster columns on the M5 tracks; runs/top_route.rst
