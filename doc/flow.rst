@@ -36,6 +36,7 @@ Target                      Result under ``build/LEVEL/``
 ``early-LEVEL``             ``signoff run --early`` on the placed DEF
 ``check-floorplan``         every level's floorplan and placed DEF held to ``doc/floorplan.rst``
 ``ci-flow``                 the flow of every level to the GDS, its checks and its equivalence
+``doc/images/trg_top.png`` a picture of the routed top, drawn from its merged GDS with every partition
 ========================== ===========================================================================
 
 The flow's working folders are ``build/LEVEL/orfs``. Every stage keeps its database there, and the
