@@ -35,3 +35,5 @@ Records
   issue buses moved off the middle channel.
 - ``top_route.rst``: the top's scan pins moved off the die edge under the clusters, the cluster columns
   put on the top's M5 tracks, and the first clean route of the top.
+- ``signoff_scan_buffers.rst``: the cluster's sign-off with scan port buffers, and the slack, electrical
+  and routing checks of the dispatch and the routed top.

@@ -27,3 +27,5 @@ issue_pins_west,c88c565,10,trg_top,global route,,,,2037,,,,overflow at the south
 scan_port_buffers,6bfa909,10,trg_dispatch,final,0.027,0.000,0.007,0,0,13307,1911,a buffer at every scan port; runs/top_route.rst
 scan_port_buffers,6bfa909,10,trg_cluster,final,0.052,0.000,0.010,0,0,57301,10858,
 top_route,fd2dd10,10,trg_top,final,0.107,0.000,0.005,0,0,11430,1542,scan pins in the channels on M5; cluster columns on the M5 tracks; runs/top_route.rst
+signoff_scan_buffers,6bfa909,10,trg_dispatch,signoff,0.025,,0.009,,,,,slack and electrical only; ev_data[39] without a port buffer; runs/signoff_scan_buffers.rst
+signoff_scan_buffers,fd2dd10,10,trg_top,signoff,0.126,,0.021,0,0,,,slack electrical and routing only; all pass
