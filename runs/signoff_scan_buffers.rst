@@ -19,9 +19,15 @@ failed as stale and has been removed:
    PASS  slack        36 of 36 items passed, 834 s
    PASS  routing      6 of 6 items passed, 2767 s
 
-Every other check that had finished passed, among them drc, gatesim and power. The IR drop check had not
-finished when the run was stopped, so the cluster's IR drop stays listed at 1.42% from the run of
-0c04eaf, whose grid is the same.
+Every other check passed except the IR drop, which the grid has not yet been sized for, and the record,
+which waits for a run with nothing failing:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 3974 s
+           fail drop/VDD: 1.3579 % (at most 1), 9.5 mV at g_lane[2].u_lane.u_tree.u_macro (52.891, 91.296)
+           fail drop/VSS: 1.3597 % (at most 1), 9.52 mV at g_lane[2].u_lane.u_tree.u_macro (52.891, 90.912)
+   SIGNOFF FAIL trg_cluster (not signed off): 25 passed; failed: electrical; open: ir, record
 
 Dispatch
 --------
@@ -53,6 +59,7 @@ Electrical, slack and routing pass on the routed top, which is timed by the part
 Check                     Before              After
 ========================  ==================  ==================
 cluster port_buffers      2 ports (0c04eaf)   0 (6bfa909)
+cluster IR drop VDD       1.42% (0c04eaf)     1.36% (6bfa909)
 dispatch port_buffers     not run             1 port (6bfa909)
 top routing               not routed          pass (fd2dd10)
 top slack, electrical     not run             pass (fd2dd10)

@@ -29,3 +29,4 @@ scan_port_buffers,6bfa909,10,trg_cluster,final,0.052,0.000,0.010,0,0,57301,10858
 top_route,fd2dd10,10,trg_top,final,0.107,0.000,0.005,0,0,11430,1542,scan pins in the channels on M5; cluster columns on the M5 tracks; runs/top_route.rst
 signoff_scan_buffers,6bfa909,10,trg_dispatch,signoff,0.025,,0.009,,,,,slack and electrical only; ev_data[39] without a port buffer; runs/signoff_scan_buffers.rst
 signoff_scan_buffers,fd2dd10,10,trg_top,signoff,0.126,,0.021,0,0,,,slack electrical and routing only; all pass
+signoff_scan_buffers,6bfa909,10,trg_cluster,signoff,0.055,,0.007,0,0,43265,10858,sign-off FAIL only on the stale port_buffers row; ir 1.36% open; record open
