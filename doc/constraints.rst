@@ -47,7 +47,7 @@ Port delays count from the mean clock arrival at the level's registers. The file
    set ::clock_tree_built 1
    source constraints/trg_cluster.func.sdc
 
-The file then also propagates its clocks. Source it whole, because the helper refuses to replace an input delay that already has a reference pin.
+The file then also propagates its clocks. Source it whole, because the at_mean_arrival procedure refuses to replace an input delay that already has a reference pin.
 
 Ports of the top
 ----------------
