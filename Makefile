@@ -301,4 +301,5 @@ clean:
 
 # Project checks of what sign-off does not measure
 include checks.mk
+include flow/views.mk
 include tb/bench.mk

@@ -1,0 +1,1 @@
+# Extracted parasitics and hand-off views
