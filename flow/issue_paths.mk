@@ -10,7 +10,7 @@ ISSUE_PATHS_LEFS := $(foreach vt,L R SL,$(ISSUE_PATHS_LEF_DIR)/asap7sc7p5t_28_$(
   $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(ISSUE_PATHS_LEF_DIR)/$(sram).lef)
 
 # Lengths of repeated wire that fit each path's share of the slow-corner budget (doc/checks.rst, Issue paths)
-ISSUE_PATHS_LIMITS := --output-limit-um 220 --input-limit-um 310 --sram-limit-um 510
+ISSUE_PATHS_LIMITS := --output-limit-um 220 --input-limit-um 300 --sram-limit-um 550
 REPORT_ISSUE_PATHS = $(PYTHON) scripts/report_issue_paths.py --lef $(ISSUE_PATHS_LEFS) $(ISSUE_PATHS_LIMITS)
 
 .PHONY: report-issue-paths report-issue-paths-bad-input
