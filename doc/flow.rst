@@ -133,3 +133,40 @@ once placed), macro orientation, overlap and the room at each SRAM pin edge, the
 and layers, the supply pin layer, the die ratio and channel widths of the top, and every scan chain from
 ``scan_in`` to ``scan_out``. ``make check-floorplan-bad-input`` shows that it fails on an SRAM turned by 90
 degrees (``tests/cases/check_floorplan/sram_r90.def``).
+
+Hand-off views
+--------------
+
+``make views`` collects what an integrator needs of each level into ``build/views/LEVEL/``. The files come
+from the final stage of every level, and a partition's abstract and Liberty views from its ``abstract``
+target. The top's abstract and timing models are written from its routed database, each in a session of its
+own. The target ends with ``make check-views``, which fails when any expected file is missing or empty.
+
+=================================  ==================================================================
+File in ``build/views/LEVEL/``     Contents
+=================================  ==================================================================
+``LEVEL.gds``                      the merged layout, with the cells, SRAMs and, at the top, every
+                                   partition
+``LEVEL.lef``                      the abstract: outline, pins and blocked layers
+``LEVEL.lib``                      the timing model at the slow corner (SS, 0.63 V, 100 C)
+``LEVEL_typical.lib``              the timing model at the typical corner
+``LEVEL_fast.lib``                 the timing model at the fast corner (FF, 0.77 V, 25 C)
+``LEVEL.v``                        the final netlist, without filler, tap and decap cells
+``LEVEL.spef``                     the parasitics extracted by the flow from the routed level
+``LEVEL.func.sdc``                 the constraints of the functional mode
+``LEVEL.shift.sdc``                the constraints of scan shift
+=================================  ==================================================================
+
+The copies are taken only from finished stages. A missing stamp, or a file newer than its stamp, means that
+the flow is rebuilding the level, and the target then fails. Run it again once the stage has finished. The
+views of the top also fail when a partition was rebuilt after the top, because the top's files would then
+belong to an older partition.
+
+Each timing model carries the level's own clock tree from its clk pin, with no latency ahead of the pin, and
+is written from the functional constraints without their driving cells. The models leave out path
+exceptions given with ``-through`` or ``-to``, so a model can be tighter than the level itself. The SPEF is
+one extraction at the platform's nominal RC, and serves the slow and the fast corner alike.
+
+The top's constraints source the sign-off command's SDC helpers (``/opt/signoff/sdc.tcl``) for their port
+delays, so a tool that reads ``trg_top.func.sdc`` needs that file too. The working files of the target, the
+top's database and the logs of its sessions, stay in ``build/views/work/``.
