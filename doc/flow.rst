@@ -165,7 +165,8 @@ belong to an older partition.
 Each timing model carries the level's own clock tree from its clk pin, with no latency ahead of the pin, and
 is written from the functional constraints without their driving cells. The models leave out path
 exceptions given with ``-through`` or ``-to``, so a model can be tighter than the level itself. The SPEF is
-one extraction at the platform's nominal RC, and serves the slow and the fast corner alike.
+one extraction with the platform's rules, which hold a single RC corner, so it serves the slow and the fast
+corner alike.
 
 The top's constraints source the sign-off command's SDC helpers (``/opt/signoff/sdc.tcl``) for their port
 delays, so a tool that reads ``trg_top.func.sdc`` needs that file too. The working files of the target, the
