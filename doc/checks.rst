@@ -138,6 +138,114 @@ cells, copies of the RVT models renamed at run time under ``build/checks/``) and
 testbench. Each chain must show its input pattern at ``scan_out``, delayed by its length and inverted when its
 inversions are odd, from the first bit after the unknown start.
 
+Four-state reset
+----------------
+
+``four_state`` simulates the top from power-up in four states and holds every control output to 0 or 1 once
+the resets have defined it. Every register starts unknown, and every input except the two resets is held at an
+idle value from time 0 (``ev_valid``, ``fire_credit``, ``hsel``, ``htrans`` and ``scan_en`` at 0, ``hready`` at
+1). The testbench ``tb/four_state_tb.sv`` releases rst_n after 2.25 clk periods and hresetn after 2.25 hclk
+periods, just over the shortest holds of the interface specification (sections Core reset and AHB-Lite reset).
+It samples the outputs at every falling edge, where each shows what the last rising edge made, and stops 120 clk
+edges after edge 0. Edges are counted from each clock's edge 0, so the edges of the reset are negative.
+
+==============  =====  ============================  ==========================================================
+Output          Clock  Checked from                  Reason
+==============  =====  ============================  ==========================================================
+ev_credit       clk    edge 16                       the core reset has ended at edge 16
+fire_valid      clk    edge 16                       the same
+hreadyout       hclk   second rising edge, edge -1   hreadyout is high from the second hclk edge after hresetn
+                                                     falls
+hresp           hclk   second rising edge, edge -1   hresp is 0 from the same edge
+fire_data       clk    not checked                   valid only with fire_valid, from a register without reset
+hrdata          hclk   not checked                   valid only in a read data phase
+scan_out        clk    not checked                   carries the chains, which have no reset, in functional mode
+==============  =====  ============================  ==========================================================
+
+The script prints the unknown bits of each data output at the last sample, and for each control output the
+edge from which it stays known. It runs on three views of the block:
+
+- the RTL of ``design.json``, with the testbench's SRAM and clock gate models,
+- the synthesized netlists, ``build/LEVEL/synth/synth.v``,
+- the routed netlists, ``build/LEVEL/final/LEVEL.v``.
+
+The netlists of the three levels are copied to ``build/four_state/`` and linked under the top, with the kit's
+cell models and the testbench's SRAM models, as for ``scan_shift``, and they run without timing.
+
+``make check-four-state`` runs all three views in about 8 s, and ``make check-four-state-bad-input`` shows the
+check failing on ``tests/cases/check_four_state/unreset_credit.sv``. That small top counts its owed credits down
+in a register without reset, which stays unknown, and the check ends with ``FAIL  four_state unreset_credit: 1 of
+4 control outputs unknown after reset: ev_credit``. The targets are in ``tb/bench.mk``.
+
+=====================  =====================================================================  ======
+View                   Edge from which each control output stays known                        Result
+=====================  =====================================================================  ======
+RTL                    ev_credit clk edge 2, fire_valid clk edge -2, hreadyout and hresp      PASS
+                       hclk edge -2
+Synthesized netlists   ev_credit and fire_valid clk edge 2, hreadyout and hresp hclk edge -1  PASS
+Routed netlists        the same as the synthesized netlists                                   PASS
+=====================  =====================================================================  ======
+
+The RTL reads optimistic, because an ``if`` on an unknown condition takes its ``else`` branch, so the gates
+give the true edges. ev_credit and fire_valid are known two edges after the synchronizer has passed the core
+reset on, long before edge 16, and hreadyout and hresp are known exactly from the second hclk edge. fire_data
+stays unknown until the first fire, and 37 of the 38 scan outputs of the routed block stay unknown.
+
+The check does not cover a second reset after power-up, transfers that arrive during a reset, unknown values on
+the inputs, or timing.
+
+Issue paths
+-----------
+
+The dispatch registers each cluster's issue bus (``issue_valid[c]``, ``issue_word[165c+164:165c]``, and the
+input ``issue_credit[c]``) in that cluster's ``g_issue`` block, fed by its four dependency SRAMs. The SRAM groups
+cannot sit level with their clusters (the design review, finding 10), so ``issue_paths`` measures how far each
+bus bit travels inside the dispatch. It reads the dispatch's DEF and the kit's and SRAMs' LEF, and takes every
+position at the centre of a pin's shapes. For each cluster it reports three lengths, each as its maximum and
+mean:
+
+- register to pin: from the output of the register that drives a port, through the inverter and the output
+  buffer, to the port pin. In a placed DEF this is the sum of the Manhattan steps from pin to pin; in a routed
+  DEF it is the wire along the route from each driver to the next load, without the branches to the hold
+  multiplexer and the scan chain.
+- credit pin to register: the Manhattan distance from the ``issue_credit`` pin to each register it reaches.
+- SRAM to issue register: the Manhattan distance from each SRAM output in a word register's data cone to that
+  register's D pin.
+
+The check fails when a port has no register behind it, a cluster's issue registers see no SRAM, or a cluster is
+fed from another cluster's register or SRAM.
+
+Each limit is the length of repeated wire that fits the share of the slow-corner budget left by the cells on
+the path. The partition side ``S`` of 300 ps and the repeated wire of about 0.78 ps/um come from the
+constraints guide, section Ports of the partitions. With the 5% late derate the wire takes 0.82 ps/um. The
+clock offset is the dispatch's own skew at its clock-tree stage (13.8 ps), and the cell delays are read from
+the slow-corner Liberty at 20 ps slew.
+
+==================================================  ===============  ===============  ==================
+Slow corner                                         Register to pin  Pin to register  SRAM to register
+==================================================  ===============  ===============  ==================
+budget                                              300 ps           300 ps           922 ps
+clock offset from the mean                          14 ps            14 ps            14 ps
+``SDFHx1_ASAP7_75t_R`` clock to QN, 98.7 ps x 1.05  104 ps
+SRAM clock to ``rd_out``, 218 ps x 1.10                                               240 ps
+three gates of the worst cone (AO332, OR2, AO32),                                     178 ps
+169.7 ps x 1.05
+``SDFHx1_ASAP7_75t_R`` setup                                         36 ps            36 ps
+left for the wire                                   182 ps           250 ps           454 ps
+length at 0.82 ps/um                                222 um           305 um           553 um
+limit                                               220 um           300 um           550 um
+==================================================  ===============  ===============  ==================
+
+The SRAM limit is longer than the dispatch's half perimeter (122.7 + 361.8 = 484.5 um), so no placement inside
+the outline can break it. It is reported to show the margin.
+
+``make report-issue-paths`` copies ``build/trg_dispatch/place.def`` and
+``build/trg_dispatch/final/trg_dispatch.def`` to ``build/issue_paths/`` once each stage's stamp shows it
+finished, and reports both in about 5 s. ``make report-issue-paths-bad-input`` shows it failing on
+``tests/cases/report_issue_paths/far_register.def``, where cluster 1's word register stands at the west edge,
+with ``FAIL  issue_paths cluster 1 register to pin 478.6 um``. The targets are in ``flow/issue_paths.mk``, and
+``runs/dispatch_issue_paths.rst`` records the figures.
+
 Results
 -------
 
