@@ -63,7 +63,7 @@ The run names refer to the testbench runs in ``design.json`` and the directed ca
      - The dependency SRAM groups cannot sit level with their clusters.
      - minor
      - Superseded by R2: the SRAMs stand upright, and the groups are placed from the derived floorplan.
-     - the placed dispatch (``runs/lanes10_outlines.rst``); its issue path lengths are not yet reported
+     - the placed dispatch (``runs/lanes10_outlines.rst``) and its issue path lengths, placed and routed (``make report-issue-paths``, ``runs/dispatch_issue_paths.rst``)
    * - 11
      - The top's 2.0% IR share over the dispatch fails with point-fed bumps 50 um apart (about 2.9% estimated).
      - minor
