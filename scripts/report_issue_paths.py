@@ -378,6 +378,7 @@ def main():
         figures = {cluster: {"out": [], "worst": None, "sram": [], "in": [], "other": []}
                    for cluster in range(clusters)}
         for kind, bits in sorted(ports.items()):
+            print(f"tracing {len(bits)} {kind} pins")
             for bit in sorted(bits):
                 port = f"{kind}[{bit}]"
                 cluster = bit // width if kind == "issue_word" else bit
@@ -416,8 +417,8 @@ def main():
         print(f"{cluster:<8d} {len(entry['out']):5d}  {summary(entry['out']):28s}  {summary(entry['in']):28s}  "
               f"{summary(entry['sram']):28s}")
         length, port, register, direct, stages = entry["worst"]
-        print(f"         longest: {port} from {register}, {length:.1f} um through {stages} buffer or inverter stages, "
-              f"{direct:.1f} um straight")
+        print(f"         longest: {port} from {register}, {length:.1f} um through {stages} buffer or inverter "
+              f"stages, {direct:.1f} um straight")
         reasons = []
         if max(entry["out"]) > options.output_limit_um:
             reasons.append(f"register to pin {max(entry['out']):.1f} um")
