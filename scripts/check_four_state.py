@@ -24,19 +24,23 @@ class FourStateError(Exception):
     pass
 
 
-def copy_netlists(paths, work):
-    """Copy each netlist into the work folder, so that a rebuild cannot change it during the run."""
+def copy_netlists(paths, stamps, work):
+    """Copy each netlist of a finished stage into the work folder, so that a rebuild cannot change it."""
+    if len(stamps) != len(paths):
+        raise FourStateError(f"{len(paths)} netlists but {len(stamps)} stage stamps")
     copies = []
     folder = os.path.join(work, "netlists")
     os.makedirs(folder, exist_ok=True)
-    for path in paths:
+    for path, stamp in zip(paths, stamps):
         if not os.path.isfile(path):
             raise FourStateError(f"no netlist {path}")
-        before = os.stat(path).st_mtime
+        if not os.path.isfile(stamp) or os.stat(path).st_mtime > os.stat(stamp).st_mtime:
+            raise FourStateError(f"{path} is being rebuilt ({stamp} is missing or older)")
+        before = os.stat(stamp).st_mtime
         copy = os.path.join(folder, os.path.relpath(path).replace(os.sep, ".").lstrip("."))
         shutil.copyfile(path, copy)
-        if os.stat(path).st_mtime != before:
-            raise FourStateError(f"{path} changed while it was copied")
+        if not os.path.isfile(stamp) or os.stat(stamp).st_mtime != before:
+            raise FourStateError(f"{path} was rebuilt while it was copied")
         print(f"copied {path}")
         copies.append(copy)
     return copies
@@ -72,6 +76,7 @@ def main():
     parser.add_argument("--bench", default="tb/four_state_tb.sv")
     parser.add_argument("--rtl", nargs="*", default=[])
     parser.add_argument("--netlists", nargs="*", default=[])
+    parser.add_argument("--stamps", nargs="*", default=[])
     parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--macros", nargs="*", default=[])
@@ -88,7 +93,7 @@ def main():
         sources = []
         if options.netlists:
             sources += write_models(options.models, work)
-            sources += copy_netlists(options.netlists, work)
+            sources += copy_netlists(options.netlists, options.stamps, work)
         for path in options.rtl + options.macros + [options.bench]:
             if not os.path.isfile(path):
                 raise FourStateError(f"no file {path}")
