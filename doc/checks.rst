@@ -169,8 +169,9 @@ edge from which it stays known. It runs on three views of the block:
 - the synthesized netlists, ``build/LEVEL/synth/synth.v``,
 - the routed netlists, ``build/LEVEL/final/LEVEL.v``.
 
-The netlists of the three levels are copied to ``build/four_state/`` and linked under the top, with the kit's
-cell models and the testbench's SRAM models, as for ``scan_shift``, and they run without timing.
+The netlists of the three levels are copied to ``build/four_state/`` once each stage's stamp shows it finished,
+and linked under the top with the kit's cell models and the testbench's SRAM models, as for ``scan_shift``.
+They run without timing.
 
 ``make check-four-state`` runs all three views in about 8 s, and ``make check-four-state-bad-input`` shows the
 check failing on ``tests/cases/check_four_state/unreset_credit.sv``. That small top counts its owed credits down
