@@ -188,8 +188,8 @@ Routed netlists        the same as the synthesized netlists                     
 =====================  =====================================================================  ======
 
 The RTL reads optimistic, because an ``if`` on an unknown condition takes its ``else`` branch, so the gates
-give the true edges. ev_credit and fire_valid are known two edges after the synchronizer has passed the core
-reset on, long before edge 16, and hreadyout and hresp are known exactly from the second hclk edge. fire_data
+give the true edges. ev_credit and fire_valid are known from edge 2, two edges after the core reset register is
+first set and long before edge 16, and hreadyout and hresp are known exactly from the second hclk edge. fire_data
 stays unknown until the first fire, and 37 of the 38 scan outputs of the routed block stay unknown.
 
 The check does not cover a second reset after power-up, transfers that arrive during a reset, unknown values on
