@@ -8,9 +8,10 @@ the issue path lengths of the placed dispatch unreported. This run measures them
 against the limits derived in ``doc/checks.rst``, section Issue paths: 220 um from a register to its pin,
 300 um from a credit pin to its register and 550 um from an SRAM to its issue register.
 
-The DEFs are the dispatch's place and final stages of run 6bfa909. Without the report's own make file,
-``git log -1 --format=%h -- flow rtl constraints`` gives 6bfdd34, and the commits after 6bfa909 (fd2dd10 and
-6bfdd34) change only the top and the views, so the dispatch is as built at 6bfa909.
+The DEFs are the dispatch's place and final stages of run 6bfa909. When the report ran,
+``git log -1 --format=%h -- flow rtl constraints`` gave 6bfdd34 without the report's own make file, and the
+commits after 6bfa909 (fd2dd10 and 6bfdd34) change only the top and the views, so the dispatch is as built at
+6bfa909.
 
 ::
 
