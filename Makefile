@@ -93,7 +93,7 @@ FLOW_SDC_trg_top ?= constraints/trg_top.flow.sdc
 
 # Inputs of each stage beyond the stage before it
 FLOW_INPUTS = flow/common.mk flow/floorplan.mk flow/$(1)/config.mk $(COMMON_SCRIPTS) $(LEVEL_SCRIPTS_$(1)) $(TOOLS_DIR)/tools.mk
-COMMON_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl dont_use.tcl write_def.tcl)
+COMMON_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl port_buffers.tcl place_finish.tcl dont_use.tcl write_def.tcl)
 LEVEL_SCRIPTS_trg_cluster := $(addprefix flow/scripts/,cluster_macros.tcl cluster_pins.tcl pdn_partition.tcl)
 LEVEL_SCRIPTS_trg_dispatch := $(addprefix flow/scripts/,dispatch_macros.tcl dispatch_pins.tcl pdn_partition.tcl)
 LEVEL_SCRIPTS_trg_top := $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl top_regions.tcl pdn_top.tcl top_route_layers.tcl)
@@ -302,4 +302,5 @@ clean:
 # Project checks of what sign-off does not measure
 include checks.mk
 include flow/views.mk
+include flow/issue_paths.mk
 include tb/bench.mk
