@@ -229,20 +229,43 @@ equiv-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
 
-# The check must fail on the dispatch's netlist with its first AND2 turned into an OR2
-BAD_NETLIST := $(BUILD)/trg_dispatch/bad_input/trg_dispatch.v
-.PHONY: equiv-bad-input equiv-changed-gate
-equiv-bad-input:
-	@mkdir -p $(dir $(BAD_NETLIST))
-	@awk '!done && / AND2x2_ASAP7_75t_R / { sub(/ AND2x2_ASAP7_75t_R /, " OR2x2_ASAP7_75t_R "); done = 1 } { print }' \
-	  $(BUILD)/trg_dispatch/final/trg_dispatch.v > $(BAD_NETLIST)
-	@if $(MAKE) --no-print-directory equiv-changed-gate > $(BUILD)/equiv_bad_input.log 2>&1; then \
-	  echo "FAIL  equivalence passed a netlist with a changed gate"; exit 1; fi
-	@grep -E "^FAIL  equiv-trg_dispatch: exit 1" $(BUILD)/equiv_bad_input.log
-	@echo "pass  equivalence fails on a netlist with a changed gate"
+# The check must fail on a netlist with one gate in the fan-in of a port turned into its twin (AND2 into
+# OR2 and the like), in the top's own logic and in the dispatch
+EQUIV_BAD_PORT_trg_dispatch := issue_valid[0]
+EQUIV_BAD_PORT_trg_top := fire_valid
+EQUIV_BAD_NETLIST_trg_dispatch = $(BUILD)/trg_dispatch/final/trg_dispatch.v
+EQUIV_BAD_NETLIST_trg_top = $(BUILD)/trg_top/$(TOP_REACHED).v
+EQUIV_BAD_LOGS := $(BUILD)/equiv_bad_input
 
-equiv-changed-gate:
-	$(call equiv_run,trg_dispatch,$(BAD_NETLIST),_bad_input)
+define equiv_bad_rule
+.PHONY: equiv-$(1)-bad-input equiv-$(1)-changed-gate
+equiv-$(1)-bad-input:
+	@mkdir -p $(EQUIV_BAD_LOGS)
+	@if $(MAKE) --no-print-directory equiv-$(1)-changed-gate > $(EQUIV_BAD_LOGS)/$(1).log 2>&1; then \
+	  echo "FAIL  equivalence passed the $(1) netlist with a changed gate"; exit 1; fi
+	@grep -E "^equiv_netlist: .* changed from " $(EQUIV_BAD_LOGS)/$(1).log
+	@grep -E "^FAIL  equiv-$(1): exit 1" $(EQUIV_BAD_LOGS)/$(1).log
+	@echo "pass  equivalence fails on the $(1) netlist with a changed gate"
+
+equiv-$(1)-changed-gate:
+	$$(call equiv_run,$(1),$$(EQUIV_BAD_NETLIST_$(1)),_bad_input,--change-gate '$(EQUIV_BAD_PORT_$(1))')
+endef
+$(foreach level,trg_dispatch trg_top,$(eval $(call equiv_bad_rule,$(level))))
+
+# The top's x check must fail on findings that name one more read past the end of an array
+.PHONY: equiv-bad-input equiv-x-bad-input equiv-x-case
+equiv-bad-input: equiv-trg_dispatch-bad-input equiv-trg_top-bad-input equiv-x-bad-input
+
+equiv-x-bad-input:
+	@mkdir -p $(EQUIV_BAD_LOGS)/x
+	@cp $(TOOLS_DIR)/equiv_x_bad_input.txt $(EQUIV_BAD_LOGS)/x/findings.txt
+	@if $(MAKE) --no-print-directory equiv-x-case > $(EQUIV_BAD_LOGS)/x.log 2>&1; then \
+	  echo "FAIL  the x check passed findings with another read past an end"; exit 1; fi
+	@grep -E "^FAIL  equiv-trg_top: the reference has x" $(EQUIV_BAD_LOGS)/x.log
+	@echo "pass  the x check fails on findings with another read past an end"
+
+equiv-x-case:
+	$(call equiv_x_check,trg_top,$(EQUIV_BAD_LOGS)/x/findings.txt)
 
 # Picture of the routed top for the README, from the merged GDS so that the partitions' wires show
 KLAYOUT ?= klayout
@@ -290,11 +313,12 @@ ci-flow:
 equiv-trg_top-reached:
 	$(call equiv_run,trg_top,$(BUILD)/trg_top/$(TOP_REACHED).v)
 
-# The top's proof is still undecided. It runs in CI every time, and its miss stays open only while
-# signoff/pending lists it under equiv-trg_top; a proof that fails with no such row fails CI.
+# A failed proof stays open only while signoff/pending lists it under equiv-trg_top; without that row it
+# fails CI. The changed gate shows each time that the proof can fail.
 equiv-trg_top-ci:
 	@$(MAKE) --no-print-directory equiv-trg_top-reached || \
 	  { grep -q "^equiv-trg_top " signoff/pending && echo "open  equiv-trg_top: not proved, listed in signoff/pending"; }
+	@$(MAKE) --no-print-directory equiv-trg_top-bad-input
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
