@@ -5,7 +5,7 @@ include tools/checks.mk
 BUILD ?= build
 PYTHON ?= python3
 CHECKS := $(BUILD)/checks
-CHECK_STAGE ?= place
+CHECK_STAGE ?= final
 CHECK_LEVELS := trg_top trg_dispatch trg_cluster
 COPIES := $(CHECKS)/levels
 CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(COPIES)/$(level).$(CHECK_STAGE).v)
@@ -35,23 +35,32 @@ define expect_failure
 	@echo "pass  $(1) fails on its bad input"
 endef
 
-# Copy each level's netlist and DEF once its stage has finished, so that a rebuild cannot change them under a
-# check. The flow writes a stage's stamp after its files, so a file newer than its stamp is being rebuilt.
+# Copy each level's netlist and DEF, and at the final stage its extracted SPEF, once its stage has finished, so
+# that a rebuild cannot change them under a check. The flow writes a stage's stamp after its files, so a file
+# newer than its stamp is being rebuilt.
+COPY_KINDS = v def $(if $(filter final,$(CHECK_STAGE)),spef)
+stage_files = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/final/$(1),$(BUILD)/$(1)/$(CHECK_STAGE))
+
 define copy_rule
-$(COPIES)/$(1).$(CHECK_STAGE).v: $(BUILD)/$(1)/$(CHECK_STAGE).stamp
+$(COPIES)/$(1).$(CHECK_STAGE).v: $(wildcard $(BUILD)/$(1)/$(CHECK_STAGE).stamp)
 	@mkdir -p $(COPIES)
-	@stamp=$$<; before=$$$$(stat -c %Y $$$$stamp); \
-	  for kind in v def; do \
-	    file=$(BUILD)/$(1)/$(CHECK_STAGE).$$$$kind; \
+	@stamp=$(BUILD)/$(1)/$(CHECK_STAGE).stamp; \
+	  [ -f $$$$stamp ] || { echo "FAIL  $(1) $(CHECK_STAGE) has no stamp: it is being rebuilt or was never built"; exit 1; }; \
+	  before=$$$$(stat -c %Y $$$$stamp); \
+	  for kind in $(COPY_KINDS); do \
+	    file=$(call stage_files,$(1)).$$$$kind; \
 	    if [ ! -f $$$$file ] || [ $$$$file -nt $$$$stamp ]; then \
-	      echo "FAIL  $(1) $(CHECK_STAGE) is missing or being rebuilt; run the check when its stage has finished"; exit 1; fi; \
-	    cp $$$$file $(COPIES)/$(1).$(CHECK_STAGE).$$$$kind; \
+	      echo "FAIL  $(1) $(CHECK_STAGE) is missing or being rebuilt; run the check when its stage has finished"; \
+	      rm -f $$@; exit 1; fi; \
+	    cp $$$$file $(COPIES)/$(1).$(CHECK_STAGE).$$$$kind.part && \
+	      mv $(COPIES)/$(1).$(CHECK_STAGE).$$$$kind.part $(COPIES)/$(1).$(CHECK_STAGE).$$$$kind; \
 	  done; \
 	  [ $$$$(stat -c %Y $$$$stamp) = $$$$before ] || { echo "FAIL  $(1) $(CHECK_STAGE) was rebuilt while it was copied"; \
-	    rm -f $$@; exit 1; }
-	@echo "copied $(1) $(CHECK_STAGE) of $$$$(date -r $$< '+%H:%M')"
+	    rm -f $$@; exit 1; }; \
+	  cp -p $$$$stamp $(COPIES)/$(1).$(CHECK_STAGE).stamp
+	@echo "copied $(1) $(CHECK_STAGE) of $$$$(date -r $(COPIES)/$(1).$(CHECK_STAGE).stamp '+%H:%M')"
 
-$(COPIES)/$(1).$(CHECK_STAGE).def: $(COPIES)/$(1).$(CHECK_STAGE).v
+$(COPIES)/$(1).$(CHECK_STAGE).def $(COPIES)/$(1).$(CHECK_STAGE).spef: $(COPIES)/$(1).$(CHECK_STAGE).v
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call copy_rule,$(level))))
 
@@ -90,7 +99,7 @@ check-scan-shift-bad-input:
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/check_scan_shift.py --work $(CHECKS)/scan_shift_bad_input \
 	  --netlists $(CASES)/check_scan_shift/se_tied_low.v -- $(SCAN_SHIFT_SIM),^FAIL  chain 1: .* bits wrong)
 
-# Wire estimates of each level from its DEF, until the routed levels have extracted parasitics
+# Wire estimates of each level from its DEF, for the stages before routing
 PARTITION_LIBS = $(BUILD)/trg_cluster/abstract/trg_cluster.lib $(BUILD)/trg_dispatch/abstract/trg_dispatch.lib
 ESTIMATES := $(CHECKS)/parasitics
 
@@ -105,18 +114,30 @@ $(ESTIMATES)/$(1).$(CHECK_STAGE).spef: $(COPIES)/$(1).$(CHECK_STAGE).def scripts
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call estimate_rule,$(level))))
 
-# Flat timing: every level linked under the top, each mode and corner in a session of its own.
-# FLAT_SPEF names routed parasitics instead, with LEVEL and CORNER in the path; set CLOCK_TREE_BUILT=1 with it.
-FLAT_SPEF ?= $(ESTIMATES)/LEVEL.$(CHECK_STAGE).spef
-CLOCK_TREE_BUILT ?= 0
-FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+# Parasitics of the timing checks: the copies of the flow's extracted SPEF at the final stage, wire estimates
+# before it. FLAT_SPEF may name other files, with LEVEL and CORNER in the path.
+FLAT_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(COPIES)/LEVEL.final.spef,$(ESTIMATES)/LEVEL.$(CHECK_STAGE).spef)
+CLOCK_TREE_BUILT ?= $(if $(filter floorplan place,$(CHECK_STAGE)),0,1)
 flat_spef = $(subst CORNER,$(2),$(subst LEVEL,$(1),$(FLAT_SPEF)))
 flat_spefs = - $(call flat_spef,trg_top,$(1)) u_dispatch $(call flat_spef,trg_dispatch,$(1)) \
   $(foreach index,0 1 2 3,u_cluster_$(index) $(call flat_spef,trg_cluster,$(1)))
 FLAT_ESTIMATED = $(if $(filter $(ESTIMATES)/%,$(FLAT_SPEF)),1,0)
+FLAT_INPUTS = $(CHECK_NETLISTS) $(sort $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(call flat_spef,$(level),$(corner)))))
 
-check-flat-timing: $(CHECK_NETLISTS) $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreach level,$(CHECK_LEVELS),$(ESTIMATES)/$(level).$(CHECK_STAGE).spef))
-	@for run in $(FLAT_RUNS); do \
+# Hold the timing sessions of parallel make jobs to one check at a time, because each needs several GB.
+# At the final stage, fail when a partition's copy is newer than the top's, since the top was then built
+# on an older partition and the joined block would mix two runs.
+STA_LOCK = mkdir -p $(CHECKS); exec 9> $(CHECKS)/sta.lock; flock 9
+JOINED_GUARD = $(if $(filter final,$(CHECK_STAGE)),for level in trg_dispatch trg_cluster; do \
+  if [ $(COPIES)/$$level.final.stamp -nt $(COPIES)/trg_top.final.stamp ]; then \
+    echo "FAIL  $$level was rebuilt after the top; run the check once the top is rebuilt on it"; exit 1; fi; done,true)
+
+# Flat timing: every level linked under the top, each mode and corner in a session of its own
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+
+check-flat-timing: $(FLAT_INPUTS)
+	@$(JOINED_GUARD); $(STA_LOCK); \
+	for run in $(FLAT_RUNS); do \
 	  mode=$${run%-*}; corner=$${run#*-}; folder=$(CHECKS)/flat_timing/$$run; mkdir -p $$folder; \
 	  echo "flat_timing: $$mode $$corner in $$folder"; \
 	  spefs="$(call flat_spefs,SS)"; [ $$corner = FF ] && spefs="$(call flat_spefs,FF)"; \
@@ -139,29 +160,32 @@ check-flat-timing-bad-input:
 	  sta -no_splash -exit scripts/check_flat_timing.tcl,^FAIL  flat_timing func SS setup -718)
 
 # Clock insertion delay and skew of the whole block, from the top's clk pin, at both corners.
-# Run it with CHECK_STAGE set to a stage whose netlists hold the clock trees.
+# The stage must be one whose netlists hold the clock trees.
 CLOCK_CHECK = env CLOCK=clk LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 SDC=constraints/trg_top.func.sdc TOP=trg_top \
   NETLISTS="$(CHECK_NETLISTS)" $(TIME_LIMIT) sta -no_splash -exit scripts/check_clock_tree.tcl
 
-check-clock-tree: $(CHECK_NETLISTS) $(if $(filter 1,$(FLAT_ESTIMATED)),$(foreach level,$(CHECK_LEVELS),$(ESTIMATES)/$(level).$(CHECK_STAGE).spef))
-	@mkdir -p $(CHECKS)/clock_tree
-	@for corner in SS FF; do \
+check-clock-tree: $(FLAT_INPUTS)
+	@$(JOINED_GUARD); $(STA_LOCK); mkdir -p $(CHECKS)/clock_tree; \
+	for corner in SS FF; do \
 	  spefs="$(call flat_spefs,SS)"; [ $$corner = FF ] && spefs="$(call flat_spefs,FF)"; \
-	  CORNER=$$corner SPEFS="$$spefs" $(CLOCK_CHECK) > $(CHECKS)/clock_tree/$$corner.log 2>&1 & \
+	  CORNER=$$corner SPEFS="$$spefs" REPORT_DIR=$(CHECKS)/clock_tree $(CLOCK_CHECK) > $(CHECKS)/clock_tree/$$corner.log 2>&1 & \
 	done; wait; \
 	status=0; for corner in SS FF; do \
-	  grep -E "^(clock_tree|note|level|trg_top|u_|PASS|FAIL)" $(CHECKS)/clock_tree/$$corner.log; \
+	  grep -E "^(clock_tree|note|level|entry|trg_top|u_|PASS|FAIL)" $(CHECKS)/clock_tree/$$corner.log; \
 	  grep -q "^PASS" $(CHECKS)/clock_tree/$$corner.log || status=1; \
 	done; exit $$status
 
-# Each partition on its own tree, against the plan's budgets of 330 ps and 60 ps inside a partition
-check-clock-tree-partitions:
-	@mkdir -p $(CHECKS)/clock_tree
-	@status=0; for level in trg_cluster trg_dispatch; do for corner in SS FF; do \
-	  log=$(CHECKS)/clock_tree/$$level.$$corner.log; \
+# Each partition on its own tree and parasitics, against the plan's budgets of 330 ps and 60 ps inside a partition
+check-clock-tree-partitions: $(FLAT_INPUTS)
+	@$(STA_LOCK); mkdir -p $(CHECKS)/clock_tree; \
+	for level in trg_cluster trg_dispatch; do for corner in SS FF; do \
+	  spef=$(call flat_spef,$$level,SS); [ $$corner = FF ] && spef=$(call flat_spef,$$level,FF); \
 	  CORNER=$$corner CLOCK=clk LATENCY_LIMIT_PS=330 SKEW_LIMIT_PS=60 SDC=constraints/$$level.func.sdc \
-	    TOP=$$level ODB=$(BUILD)/$$level/cts.odb \
-	    $(TIME_LIMIT) $(CLOCK_TREE_DB_CMD) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	    TOP=$$level NETLISTS=$(COPIES)/$$level.$(CHECK_STAGE).v SPEFS="- $$spef" \
+	    $(TIME_LIMIT) sta -no_splash -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree/$$level.$$corner.log 2>&1 & \
+	done; done; wait; \
+	status=0; for level in trg_cluster trg_dispatch; do for corner in SS FF; do \
+	  log=$(CHECKS)/clock_tree/$$level.$$corner.log; \
 	  grep -E "^(clock_tree|note|level|$$level|PASS|FAIL)" $$log; grep -q "^PASS" $$log || status=1; \
 	done; done; exit $$status
 

@@ -54,14 +54,14 @@ foreach { instance spef } $spefs {
   }
 }
 
-# Fail when the parasitics miss many drivers, which means they belong to another netlist
+# Fail when the parasitics miss many loaded drivers, which means they belong to another netlist
 if { [llength $spefs] } {
-  with_output_to_variable annotation { report_parasitic_annotation }
-  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  source [file join [file dirname [info script]] check_flat_timing_parasitics.tcl]
+  set counts [count_unannotated]
   set cells [llength [get_cells -hierarchical *]]
-  puts "clock_tree: $unannotated drivers without parasitics and $partial in part, among $cells cells"
-  if { $unannotated + $partial > 0.01 * $cells } {
+  puts "clock_tree: [dict get $counts missing] drivers without parasitics and [dict get $counts partial] in part,\
+    among $cells cells, besides [dict get $counts dangling] outputs that drive nothing"
+  if { [dict get $counts missing] + [dict get $counts partial] > 0.01 * $cells } {
     fail "the parasitics do not match the netlists"
   }
 }
@@ -137,6 +137,36 @@ dict for { level values } $levels {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   puts [format "%-14s %7d %9.1f %9.1f %9.1f" $level [llength $values] $low $high [expr { $high - $low }]]
+}
+
+# Report where each partition's own tree starts, at the loads of its clk pin inside it
+foreach level [dict keys $levels] {
+  if { $level eq $::env(TOP) } {
+    continue
+  }
+  set entry {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $level/clk]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { [get_property $pin direction] eq "input" && [string is double -strict $arrival] } {
+      lappend entry $arrival
+    }
+  }
+  if { [llength $entry] } {
+    puts [format "entry %-14s clk pin loads at %.1f ps to %.1f ps" $level \
+      [tcl::mathfunc::min {*}$entry] [tcl::mathfunc::max {*}$entry]]
+  }
+}
+
+# Write the expanded clock paths of the latest and the earliest sink. A hold check is reported, because its
+# capture path carries the late arrival that is measured here.
+if { [info exists ::env(REPORT_DIR)] && $::env(REPORT_DIR) ne "" } {
+  set report $::env(REPORT_DIR)/$corner.paths.rpt
+  file delete $report
+  foreach sink [list $latest $earliest] {
+    set instance [get_cells -of_objects [get_pins [lindex $sink 1]]]
+    report_checks -to $instance -path_delay min -format full_clock_expanded -fields { cap slew fanout } -digits 1 >> $report
+  }
+  puts "clock_tree: clock paths of the latest and the earliest sink in $report"
 }
 
 set failed [expr { [lindex $latest 0] > $latency_limit || $skew > $skew_limit }]

@@ -36,14 +36,14 @@ foreach { instance spef } $::env(SPEFS) {
   }
 }
 
-# Fail when the parasitics miss many drivers, which means they belong to another netlist
+# Fail when the parasitics miss many loaded drivers, which means they belong to another netlist
 if { [llength $::env(SPEFS)] } {
-  with_output_to_variable annotation { report_parasitic_annotation }
-  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  source [file join [file dirname [info script]] check_flat_timing_parasitics.tcl]
+  set counts [count_unannotated]
   set cells [llength [get_cells -hierarchical *]]
-  puts "flat_timing: $unannotated drivers without parasitics and $partial in part, among $cells cells"
-  if { $unannotated + $partial > 0.01 * $cells } {
+  puts "flat_timing: [dict get $counts missing] drivers without parasitics and [dict get $counts partial] in part,\
+    among $cells cells, besides [dict get $counts dangling] outputs that drive nothing"
+  if { [dict get $counts missing] + [dict get $counts partial] > 0.01 * $cells } {
     puts "FAIL  flat_timing $mode $corner: the parasitics do not match the netlists"
     exit 1
   }
