@@ -41,10 +41,11 @@ either side of 1.6 admits one such step while the outline stays about 1.6 to 1.
 Running them
 ------------
 
-``make checks`` runs every check on the placed levels, and ``make checks-bad-input`` shows each check failing
+``make checks`` runs every check on the routed levels, and ``make checks-bad-input`` shows each check failing
 on its bad input. Where the Makefile does not include ``checks.mk``, run ``make -f checks.mk checks``.
-``CHECK_STAGE`` names the stage whose files are read (``place`` by default, so ``build/LEVEL/place.v`` and
-``place.def``), and ``make checks CHECK_STAGE=cts`` reads the clock-tree stage.
+``CHECK_STAGE`` names the stage whose files are read. At ``final``, the default, these are each level's
+``build/LEVEL/final/LEVEL.v``, ``.def`` and ``.spef``. At an earlier stage they are ``build/LEVEL/STAGE.v`` and
+``STAGE.def``, so ``make checks CHECK_STAGE=place`` reads the placed levels.
 
 =================================  ==============================================================  ======
 Target                             Runs                                                            Time
@@ -53,25 +54,32 @@ Target                             Runs                                         
 ``check-cell-count``               ``scripts/check_cell_count.py`` on the three netlists           2 s
 ``check-top-channels``             ``scripts/check_top_channels.py`` on the top's DEF              1 s
 ``check-scan-shift``               ``scripts/check_scan_shift.py`` and the simulator               15 s
-``check-flat-timing``              ``scripts/check_flat_timing.tcl`` in four ``sta`` sessions      6 min
-                                   (12 min with propagated clocks)
-``check-clock-tree``               ``scripts/check_clock_tree.tcl`` on the joined levels, SS and   12 min
+``check-flat-timing``              ``scripts/check_flat_timing.tcl`` in four ``sta`` sessions      10 min
+                                   side by side, 4.5 GB each
+``check-clock-tree``               ``scripts/check_clock_tree.tcl`` on the joined levels, SS and   9 min
                                    FF side by side
-``check-clock-tree-partitions``    the same script on each partition's clock-tree database         20 s
+``check-clock-tree-partitions``    the same script on each partition's own netlist and             2 min
+                                   parasitics, four sessions side by side
 ``check-clock-tree-sample``        the same script on a tree that the flow builds for its small    2 min
                                    example design, to see the check pass
 =================================  ==============================================================  ======
 
-The targets copy each level's netlist and DEF to ``build/checks/levels/`` once the stage's stamp shows that
-the flow has finished it, and fail while a level is being rebuilt, so one check never mixes two runs.
+The targets copy each level's files to ``build/checks/levels/`` once the stage's stamp shows that the flow has
+finished it, and fail while a level is being rebuilt, so one check never mixes two runs. One ``make checks``
+reads one set of copies throughout. At the final stage the timing checks also fail when a partition's copy
+is newer than the top's, because the top was then built on an older partition. Run them again once the top
+has been rebuilt.
 
-Once the levels are routed, point the timing checks at the extracted parasitics and the propagated clocks,
-with ``LEVEL`` and ``CORNER`` standing for the level and the corner in the path:
+The sessions of one timing target run side by side, and a second timing target waits for the first (a lock
+on ``build/checks/sta.lock``), so ``make -j`` never runs more than four of them at once.
+
+``CLOCK_TREE_BUILT`` propagates the clocks, and is 1 from the clock-tree stage on. ``FLAT_SPEF`` points the
+timing checks at other parasitics, with ``LEVEL`` and ``CORNER`` standing for the level and the corner in
+the path:
 
 .. code-block:: sh
 
-   make check-flat-timing CHECK_STAGE=final CLOCK_TREE_BUILT=1 \
-     FLAT_SPEF=build/signoff/LEVEL/parasitics/CORNER.spef
+   make check-flat-timing FLAT_SPEF=build/signoff/LEVEL/parasitics/CORNER.spef
 
 Cells and threshold voltages
 ----------------------------
@@ -105,10 +113,14 @@ own constraints, because the top's file names no SRAM. Every endpoint's worst pa
 starts in and the level it ends in, and the worst setup and hold slack of each crossing is printed, so a
 crossing whose paths are all beaten by another crossing into the same endpoints is not shown.
 
-Until the levels are routed, ``scripts/check_flat_timing_estimate.tcl`` writes each placed level's wires as
-SPEF from the placement (``set_wire_rc`` and ``estimate_parasitics``), and the clocks are ideal. The report
-says so. The session fails when drivers without parasitics pass 1% of the cells, which happens when a SPEF
-belongs to an older netlist.
+At the final stage the parasitics are the copies of the SPEF that the flow extracts from each routed level.
+The platform's extraction rules hold a single RC corner, so the same SPEF serves SS and FF. Before routing,
+``scripts/check_flat_timing_estimate.tcl`` writes each level's wires as SPEF from its DEF (``set_wire_rc`` and
+``estimate_parasitics``), and before the clock-tree stage the clocks are ideal. The report says so.
+
+The session fails when drivers without parasitics pass 1% of the cells, which happens when a SPEF belongs to
+an older netlist. Outputs that drive nothing, such as the unused read bits of the dispatch's SRAMs and
+inverters left without loads by repair, have no net in the SPEF, so they are counted apart and reported.
 
 A negative slack fails the check unless ``signoff/pending`` lists it under ``flat_timing CHECK MODE CORNER``,
 for example ``flat_timing hold func FF``.
@@ -122,8 +134,13 @@ insertion delay is the latest arrival and the skew is the latest less the earlie
 check fails when any net still drives more than 200 sinks, because the tree is then not built.
 
 For the whole block it reads the netlists and parasitics as ``flat_timing`` does, against 640 ps and 120 ps.
-Each partition alone is held to its share of the plan (section Clock): 330 ps from its clock pin and 60 ps
-of skew.
+Each partition alone is read from its own netlist and parasitics and held to its share of the plan (section
+Clock): 330 ps from its clock pin and 60 ps of skew.
+
+The arrivals carry the 5% late derate of the constraints, so they stand 5% above the tree's nominal delay.
+For each partition the check prints the arrival at the loads of its clk pin inside it (``entry``), which is
+where the partition's own tree starts. The expanded clock paths of the latest and the earliest sink are
+written to ``build/checks/clock_tree/CORNER.paths.rpt``.
 
 Scan shift
 ----------
@@ -249,6 +266,51 @@ with ``FAIL  issue_paths cluster 1 register to pin 478.6 um``. The targets are i
 
 Results
 -------
+
+The checks of commit 0100153 were run on the routed levels (``CHECK_STAGE=final``), with the flow's extracted
+parasitics and propagated clocks. ``runs/flat_timing_routed.rst`` records the run.
+
+====================  ========================================================================  ======
+Check                 Figure                                                                    Result
+====================  ========================================================================  ======
+``slvt_share``        1.2% SLVT of 253,800 cells (LVT 3.6%, RVT 95.2%)                          PASS
+``cell_count``        253,800 cells, 21,200 (7.7%) below 275,000, with ``LANES`` at 10          PASS
+``top_channels``      six channels, the widest 11.90 um                                         PASS
+``flat_timing``       worst setup +35.7 ps (func SS, inside the dispatch), worst hold +12.6 ps  PASS
+                      (FF, inside the clusters, into a threshold SRAM)
+``clock_tree``        whole block: 501.9 ps and 61.6 ps of skew (SS), 327.7 ps and 50.4 ps      PASS
+                      (FF)
+``clock_tree``        each partition alone at SS: cluster 278.4 ps and 29.6 ps, dispatch 278.5  PASS
+                      ps and 23.6 ps (FF: 169.7 and 22.1, 182.2 and 22.7)
+``scan_shift``        38 of 38 chains, 78,773 flops, longest 2,327                              PASS
+====================  ========================================================================  ======
+
+Flat timing of the routed levels by mode and corner:
+
+======  ======  ==========  =========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  =========
+func    SS      +35.7       +39.8
+func    FF      +280.4      +12.6
+shift   SS      +716.5      +41.4
+shift   FF      +827.8      +12.6
+======  ======  ==========  =========
+
+Clock arrival of the routed block at the slow corner, with the arrival where each partition's tree starts:
+
+============  ======  ==========  ========  ========
+Level         Sinks   Entry (ps)  Min (ps)  Max (ps)
+============  ======  ==========  ========  ========
+trg_top       1,508   -           440.3     454.4
+u_dispatch    2,516   200.1       447.4     471.1
+u_cluster_0   18,629  237.0       454.6     484.2
+u_cluster_1   18,629  254.1       471.8     501.5
+u_cluster_2   18,629  238.7       456.8     486.5
+u_cluster_3   18,629  254.5       472.3     501.9
+============  ======  ==========  ========  ========
+
+Placed levels
+~~~~~~~~~~~~~
 
 The checks of commit 3b46a21 were run on the placed levels (``CHECK_STAGE=place``), with wire estimates and
 ideal clocks. The clock tree check was also run on the levels' clock-tree stage (``CHECK_STAGE=cts``).
