@@ -30,3 +30,11 @@ top_route,fd2dd10,10,trg_top,final,0.107,0.000,0.005,0,0,11430,1542,scan pins in
 signoff_scan_buffers,6bfa909,10,trg_dispatch,signoff,0.025,,0.009,,,,,slack and electrical only; ev_data[39] without a port buffer; runs/signoff_scan_buffers.rst
 signoff_scan_buffers,fd2dd10,10,trg_top,signoff,0.126,,0.021,0,0,,,slack electrical and routing only; all pass
 signoff_scan_buffers,6bfa909,10,trg_cluster,signoff,0.055,,0.007,0,0,43265,10858,sign-off FAIL only on the stale port_buffers row; ir 1.36% open; record open
+flat_timing_routed,0100153,10,trg_top,flat func SS,0.036,,0.040,,,253800,,whole block joined with each level's extracted SPEF; runs/flat_timing_routed.rst
+flat_timing_routed,0100153,10,trg_top,flat func FF,0.280,,0.013,,,,,hold into a cluster's threshold SRAM
+flat_timing_routed,0100153,10,trg_top,flat shift SS,0.717,,0.041,,,,,
+flat_timing_routed,0100153,10,trg_top,flat shift FF,0.828,,0.013,,,,,
+flat_timing_routed,0100153,10,trg_top,clock tree SS,,,,,,,,insertion 501.9 ps skew 61.6 ps from the top's clk pin (limit 640 and 120)
+flat_timing_routed,0100153,10,trg_top,clock tree FF,,,,,,,,insertion 327.7 ps skew 50.4 ps
+flat_timing_routed,0100153,10,trg_cluster,clock tree SS,,,,,,,,alone: 278.4 ps skew 29.6 ps; FF 169.7 ps and 22.1 ps (limit 330 and 60)
+flat_timing_routed,0100153,10,trg_dispatch,clock tree SS,,,,,,,,alone: 278.5 ps skew 23.6 ps; FF 182.2 ps and 22.7 ps
