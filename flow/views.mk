@@ -103,6 +103,7 @@ check-views:
 
 # Every view present but the dispatch's fast Liberty view
 VIEWS_BAD := $(BUILD)/checks/views_bad_input
+checks-bad-input: check-views-bad-input
 
 check-views-bad-input:
 	@rm -rf $(VIEWS_BAD)
