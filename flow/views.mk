@@ -1,4 +1,4 @@
-# Extracted parasitics and hand-off views
+# Hand-off views
 
 VIEWS := $(BUILD)/views
 VIEW_LEVELS := trg_cluster trg_dispatch trg_top
