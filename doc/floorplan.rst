@@ -142,10 +142,42 @@ of 32 bits runs to the fire port. The fire port and the event port are held in r
 Power grid
 ----------
 
-Partitions have M1 and M2 rails on every row, M5 straps (0.12 um) and M6 straps (0.288 um) at a pitch of
-5.4 um, and their supply pins on M6. The M5 straps run on over the SRAMs, which block only M1 to M4, and
-take the SRAMs' M4 supply bars. The top adds the same grid in its strips and channels, M7 straps of 0.544 um
-at 10.8 um that land on the partitions' M6 pins, and an M8 and M9 mesh of 1.6 um straps at 21.6 um.
+Partitions have M1 and M2 rails on every row, M5 straps (0.12 um) at a pitch of 2.7 um, M6 straps
+(0.288 um) at 5.4 um, and their supply pins on M6. Every SRAM gets a grid of its own with M5 straps of
+0.216 um at 1.728 um over it, joined to its M4 supply bars and to the M6 straps. The top adds the
+partitions' grid in its strips and channels, M7 straps of 0.544 um at 10.8 um that land on the
+partitions' M6 pins, and an M8 and M9 mesh of 1.6 um straps at 21.6 um, fed from the bumps on M9.
+
+The 3% static drop is shared as 2.0% for the top and 1.0% (7.0 mV) inside each partition, since the
+drops add. Strap pitches and widths are sized by the branch-current method of Chowdhury and Breuer
+(Optimum Design of IC Power/Ground Nets Subject to Reliability Constraints, section II): each supply net
+is a tree from its feed to the supply pins, and the drop summed along every path from the feed to a pin
+must stay within the budget. ``scripts/size_power_grid.py`` works the partition's paths with the kit's
+sheet and cut resistances as sign-off reads them, and a target of 5.0 mV, which leaves 2 mV of the share
+for a placement that differs from the one the currents came from.
+
+The rails are the leaf branches. Their width is fixed at 0.018 um by the rows, so the strap pitch, which
+sets their length, is the free variable. The largest cell (a clock buffer of 42.3 uW, 60 uA, in the
+cluster's run of 6bfa909) half-way between two M5 straps of its net drops 2.28 mV on its rails at a pitch
+of 5.4 um and 1.14 mV at 2.7 um, against the 2.0 mV left to the rails. The SRAMs take their current through
+the M5 straps over them, which carry it to the M6 straps at both ends of each 5.4 um segment. The
+requirements' estimates are 0.5, 1.4 and 2.4 mW, but sign-off reads 3.45, 4.36 and 5.36 mW from the
+SRAMs' Liberty, and the sizing uses the larger figure.
+
+=================== ========== ============ ======================== ===============================
+SRAM                Power      Current in   M5 straps over it        Drop (M5, V5, V4)
+                    (mW)       a segment
+=================== ========== ============ ======================== ===============================
+fakeram7_64x28      3.45       4.93 mA      7 of 0.216 um at most    1.02, 1.04 and 0.52 mV
+                                            2.09 um apart
+fakeram_256x64      4.36       0.78 mA      1                        1.13, 1.15 and 0.66 mV
+fakeram_256x128     5.36       0.48 mA      1                        0.69, 0.71 and 0.41 mV
+=================== ========== ============ ======================== ===============================
+
+The short tree-configuration SRAM binds, since its whole current falls in one segment, so the SRAM grid's
+pitch is 1.728 um. The core grid's two straps over it had dropped 9.5 mV (1.36%) at the cluster's
+sign-off of 6bfa909. The same layouts regridded this way read 0.62% and 0.42% on VDD and VSS in the
+cluster and 0.33% in the dispatch (``runs/partition_grid.rst``).
 
 At eight lanes
 --------------

@@ -37,3 +37,8 @@ Records
   put on the top's M5 tracks, and the first clean route of the top.
 - ``signoff_scan_buffers.rst``: the cluster's sign-off with scan port buffers, and the slack, electrical
   and routing checks of the dispatch and the routed top.
+- ``flat_timing_routed.rst``: flat timing of the whole routed block on each level's extracted SPEF, and
+  the clock insertion and skew from the top's clk pin.
+- ``dispatch_issue_paths.rst``: the issue path lengths of the placed and routed dispatch.
+- ``partition_grid.rst``: the partition grid sized again for its 1.0% share of IR drop, and the port
+  buffer of ev_data[39].

@@ -38,3 +38,6 @@ flat_timing_routed,0100153,10,trg_top,clock tree SS,,,,,,,,insertion 501.9 ps sk
 flat_timing_routed,0100153,10,trg_top,clock tree FF,,,,,,,,insertion 327.7 ps skew 50.4 ps
 flat_timing_routed,0100153,10,trg_cluster,clock tree SS,,,,,,,,alone: 278.4 ps skew 29.6 ps; FF 169.7 ps and 22.1 ps (limit 330 and 60)
 flat_timing_routed,0100153,10,trg_dispatch,clock tree SS,,,,,,,,alone: 278.5 ps skew 23.6 ps; FF 182.2 ps and 22.7 ps
+partition_grid,803ca9a,10,trg_cluster,final,0.044,0.000,0.013,86,0,57307,,M5 at 2.7 um and SRAM straps; sign-off IR 0.32% VDD and 0.36% VSS; runs/partition_grid.rst
+partition_grid,5e08038,10,trg_dispatch,final,0.023,0.000,0.008,508,0,13494,,same grid; ev_data[39] given its own port buffer
+partition_grid,0100153,10,trg_top,final,0.101,0.000,0.023,7,0,11078,,top M5 at 2.7 um on the rebuilt partitions
