@@ -4,7 +4,3 @@ SIM_TOOL ?= /usr/local/bin/poppy
 
 # Run from the check's work folder, which holds files.f and the bench
 SCAN_SHIFT_SIM = $(SIM_TOOL) sim -f files.f --top scan_shift_tb --timescale 1ns/1ps -nospecify --cache cache
-
-# The clock tree check reads a partition's clock-tree database, which only the router's own tool can open
-PNR_TOOL ?= /usr/local/bin/laypnr
-CLOCK_TREE_DB_CMD = $(PNR_TOOL) -exit -no_splash
