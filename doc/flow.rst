@@ -125,8 +125,13 @@ passes only while ``signoff/pending`` lists it under ``flow-LEVEL-setup``, ``flo
 
 ``equiv-LEVEL`` proves the level's final netlist equal to its RTL with the equivalence checker, with scan_en
 held at 0 and scan_out taken off both sides, since only the stitched chains drive it. At the top the
-partitions are compared at their pins. ``make equiv-bad-input`` shows that it fails on a copy of the dispatch's
-final netlist in which the first AND2 is turned into an OR2.
+partitions are compared at their pins. The top's reference holds one undefined value that a register
+takes, the read past the seven entries of each merge queue's store, which its pointer never reaches, so
+the top is proved with the reference's undefined values as don't care. The run stops before the proof if
+the reference shows any other undefined value (``tools/equiv_top.rst``). ``make equiv-bad-input`` shows
+that the proof fails on a copy of the dispatch's or the top's final netlist with one gate in a port's
+fan-in turned into its twin (an AND2 into an OR2, for example), and that the guard fails on one more
+undefined value.
 
 ``scripts/check_floorplan.py`` holds a DEF to the outline, the starting utilization of 62% (and at most 78%
 once placed), macro orientation, overlap and the room at each SRAM pin edge, the macro halos, the pin edges
