@@ -16,13 +16,13 @@ ASAP7 is a FinFET process, so an SRAM may be placed only at R0, R180, MX or MY a
 degrees. The plan's cluster of 390 x 80 um assumed threshold SRAMs lying on their side and cannot hold
 them upright. Every SRAM pin, supply bars aside, is on the left edge at R0, on M4.
 
-============== ============ ============ =================================
+=============== =========== ============ =================================
 SRAM            Width (um)   Height (um)  Use
-============== ============ ============ =================================
+=============== =========== ============ =================================
 fakeram_256x128 16.72        84.00        threshold (cluster), dependency
 fakeram_256x64  16.72        42.00        head table (dispatch)
 fakeram7_64x28  14.63        6.00         tree configuration (cluster)
-============== ============ ============ =================================
+=============== =========== ============ =================================
 
 Every pin edge faces a channel of standard-cell rows at least 5 um wide, which takes the SRAM's input
 registers, output logic and the hold buffers on its inputs (about five per input at the fast corner).
@@ -93,9 +93,9 @@ south end, and table writes, control and scan are on the south edge.
 Top
 ---
 
-============================ =================== ==================================================
+============================ ==================== =================================================
 Region                        Width x height      Contents
-============================ =================== ==================================================
+============================ ==================== =================================================
 West strip                    10.80 x 372.60      event port, in a region of 80 um beside its pins
 AHB region                    122.74 x 10.80      AHB-Lite slave, register map, handshake, resets
 Dispatch                      122.74 x 361.80     partition, above the AHB region
@@ -105,7 +105,7 @@ Column channel                11.88 x 372.60      issue buses of clusters 1 and 
 Middle channel                459.65 x 11.88      issue buses of clusters 1 and 3, fire streams, merge queues
 Clusters 2 and 3 (south row)  2 x 223.88 x 180.36 MX, SRAM row along the south edge
 East strip                    15.12 x 372.60      fire port at the north end, in a region of 60 um
-============================ =================== ==================================================
+============================ ==================== =================================================
 
 The die is 620.19 x 372.60 um, 1.66 to 1. Every channel is 11.88 um wide. The top routes M1 to M7 and
 crosses a partition only on M7, which is vertical, so every east-west wire of the top runs in the middle

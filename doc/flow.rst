@@ -53,24 +53,26 @@ side by side at 4 threads each and the top at 8, and takes about 15 minutes.
 Settings
 --------
 
-=============================== ===================================================================
-File                             Holds
-=============================== ===================================================================
-``flow/floorplan.mk``            every outline and region size; see ``doc/floorplan.rst``
-``flow/common.mk``               libraries and corners, repair margins, scan hooks, placement settings,
-                                 barred cells
-``flow/clock.mk``                the clock tree's cells, slew and skew, and its hooks
-``flow/route.mk``                routing and finishing
-``flow/LEVEL/config.mk``         the level's outline, routing layers, pin layers and hooks
-``constraints/LEVEL.flow.sdc``   the functional constraints with scan_en free, which the flow reads
-``flow/scripts/*_macros.tcl``    macro placement, finding SRAMs and partitions by master
-``flow/scripts/*_pins.tcl``      pin placement
-``flow/scripts/pdn_*.tcl``       power grids
-``flow/scripts/scan_swap.tcl``   swaps each DFFHQNx1 to x3 for the SDFH of its size after the floorplan
-``flow/scripts/scan_stitch.tcl`` stitches the chains by location after the first global placement
-``flow/scripts/cts_*.tcl``       the clock wire estimate before the tree, and the repair after it
-``flow/scripts/write_views.tcl`` one corner's Liberty view of a partition, and its abstract
-=============================== ===================================================================
+================================== ================================================================
+File                               Holds
+================================== ================================================================
+``flow/floorplan.mk``              every outline and region size; see ``doc/floorplan.rst``
+``flow/common.mk``                 libraries and corners, repair margins, scan hooks, placement settings,
+                                   barred cells
+``flow/clock.mk``                  the clock tree's cells, slew and skew, and its hooks
+``flow/route.mk``                  routing and finishing
+``flow/LEVEL/config.mk``           the level's outline, routing layers, pin layers and hooks
+``constraints/LEVEL.flow.sdc``     the functional constraints with scan_en free, which the flow reads
+``flow/scripts/*_macros.tcl``      macro placement, finding SRAMs and partitions by master
+``flow/scripts/*_pins.tcl``        pin placement
+``flow/scripts/pdn_*.tcl``         power grids
+``flow/scripts/scan_swap.tcl``     swaps each DFFHQNx1 to x3 for the SDFH of its size after the floorplan
+``flow/scripts/scan_stitch.tcl``   stitches the chains by location after the first global placement
+``flow/scripts/port_buffers.tcl``  gives a multi-gate input port its own buffer and keeps port buffers
+``flow/scripts/place_finish.tcl``  the hook after global placement, which runs the two above
+``flow/scripts/cts_*.tcl``         the clock wire estimate before the tree, and the repair after it
+``flow/scripts/write_views.tcl``   one corner's Liberty view of a partition, and its abstract
+================================== ================================================================
 
 Corners and margins
 -------------------

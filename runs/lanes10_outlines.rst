@@ -20,9 +20,9 @@ The cluster grows to 223.88 x 179.82 um, which makes the die 371.52 um high. The
 instead of six. ``flow/scripts/dispatch_macros.tcl`` now lets the last, unpaired column face east into the
 east strip, with a channel west of every even column.
 
-============================ =============== =============== ===============
+============================= =============== =============== ===============
 Placed at ten lanes           trg_cluster     trg_dispatch    trg_top
-============================ =============== =============== ===============
+============================= =============== =============== ===============
 Outline (um)                  223.88 x 179.82 122.74 x 360.72 608.31 x 371.52
 Pin channels (um)             10.90           9.25            (11.88 channels)
 Worst setup slack (ns)        +0.047          +0.055          +0.033
@@ -30,7 +30,7 @@ Total negative slack (ns)     0               0               0
 Cells without taps            46,782          11,715          9,189
 SLVT share                    7.1%            9.6%            12.0%
 Global placement overflow     0.0997          0.0997          0.0996
-============================ =============== =============== ===============
+============================= =============== =============== ===============
 
 The block has 208,032 cells after placement (four clusters, the dispatch and the top), 1.12 times the
 185,872 synthesized. The clock tree, hold repair and repair after routing are still to come; with the

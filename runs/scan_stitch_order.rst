@@ -29,13 +29,13 @@ input became the top's worst path (+9 ps). The fire port (``u_fire_port.*``) is 
 north end of the east strip and the event port (``u_event_port.*``) in the west strip beside the event pins
 (``flow/scripts/top_regions.tcl``), as the plan and the late change need.
 
-======================================= ============ ============= ============ =========
+======================================== ============ ============= ============ ============
 trg_top, placed                          Stitch early Stitch late   Nearest ends Regions
-======================================= ============ ============= ============ =========
+======================================== ============ ============= ============ ============
 Worst setup slack (ns)                   +0.033       -0.142        +0.009       +0.026
 Worst path                               host table   scan_out[8]   fire_credit  scan_out[24]
 Fire port registers, x (um)              99 to 534    143 to 542    not read     594 to 600
-======================================= ============ ============= ============ =========
+======================================== ============ ============= ============ ============
 
 The partitions, restitched the same way, keep their slack (cluster +0.042 ns, dispatch +0.056 ns).
 
