@@ -75,6 +75,18 @@ module trg_cluster_issue
   assign quiet = ~queued;
 
   // Check the dispatch's credits
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) ~push | (count != COUNT_W'(ISSUE_QUEUE_DEPTH)));
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  // Hold the check off until the first reset: before it the state is arbitrary
+  always @(posedge clk) begin
+    if (core_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || core_reset !== 1'b0)
+    ~push | (count != COUNT_W'(ISSUE_QUEUE_DEPTH)));
+`endif
 
 endmodule

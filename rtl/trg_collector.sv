@@ -182,7 +182,18 @@ module trg_collector
   assign quiet = ~end_valid & ~record_valid;
 
   // Check that admission kept a slot for every end
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  // Hold the check off until the first reset: before it the state is arbitrary
+  always @(posedge clk) begin
+    if (core_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || core_reset !== 1'b0)
     ~end_10 | ((end_write_pointer - end_read_pointer) != END_POINTER_W'(END_QUEUE_DEPTH)));
+`endif
 
 endmodule

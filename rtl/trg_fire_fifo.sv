@@ -121,6 +121,18 @@ module trg_fire_fifo
   assign room = free != '0;
 
   // Check that admission kept a slot for every fire
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) ~fire | ~|(slot_valid & write_pointer));
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  // Hold the check off until the first reset: before it the state is arbitrary
+  always @(posedge clk) begin
+    if (core_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || core_reset !== 1'b0)
+    ~fire | ~|(slot_valid & write_pointer));
+`endif
 
 endmodule
