@@ -16,15 +16,15 @@ TIME_LIMIT := timeout 2700
 
 .PHONY: checks checks-bad-input
 .PHONY: check-slvt-share check-slvt-share-bad-input check-cell-count check-cell-count-bad-input
-.PHONY: check-top-channels check-top-channels-bad-input
+.PHONY: check-top-channels check-top-channels-bad-input check-top-grid-drop check-top-grid-drop-bad-input
 .PHONY: check-scan-shift check-scan-shift-bad-input
 .PHONY: check-flat-timing check-flat-timing-bad-input
 .PHONY: check-clock-tree check-clock-tree-partitions check-clock-tree-sample check-clock-tree-bad-input
 
 checks: check-slvt-share check-cell-count check-top-channels check-scan-shift check-flat-timing check-clock-tree \
-  check-clock-tree-partitions
+  check-clock-tree-partitions check-top-grid-drop
 checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input check-top-channels-bad-input \
-  check-scan-shift-bad-input check-flat-timing-bad-input check-clock-tree-bad-input
+  check-top-grid-drop-bad-input check-scan-shift-bad-input check-flat-timing-bad-input check-clock-tree-bad-input
 
 # Expect a check to fail on its bad input with its message: $(1) name, $(2) command, $(3) message
 define expect_failure
@@ -86,6 +86,19 @@ check-top-channels: $(COPIES)/trg_top.$(CHECK_STAGE).def
 
 check-top-channels-bad-input:
 	$(call expect_failure,top_channels,$(PYTHON) scripts/check_top_channels.py --lef $(CASES)/check_top_channels/partitions.lef -- $(CASES)/check_top_channels/wide_channel.def,^FAIL  top_channels widest of 4 channels 28.08 um)
+
+# Drop of the top's grid with each partition's current drawn evenly over the vias on its supply pins, and
+# its power from sign-off's record of its own run. It stands in for sign-off's IR check at the top, which
+# draws a hardened partition's whole current at one point.
+check-top-grid-drop: $(COPIES)/trg_top.$(CHECK_STAGE).def
+	$(PYTHON) scripts/check_top_grid_drop.py --sources signoff/trg_top.bumps.toml --lef $(PARTITION_LEFS) \
+	  --power-csv runs/signoff.csv -- $<
+
+# One bump a net at the corner of a thin grid
+check-top-grid-drop-bad-input:
+	$(call expect_failure,top_grid_drop,$(PYTHON) scripts/check_top_grid_drop.py \
+	  --sources $(CASES)/check_top_grid_drop/one_bump.toml --lef $(CASES)/check_top_grid_drop/partition.lef \
+	  --power-mw trg_cluster=100 -- $(CASES)/check_top_grid_drop/thin_grid.def,^FAIL  top_grid_drop VDD 416.51%)
 
 # Scan shift through every chain of the placed levels, partitions included
 SRAM_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv

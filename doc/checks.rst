@@ -30,6 +30,8 @@ Check                  Holds                                       Limit        
                        every flop and SRAM, and their skew
 ``scan_shift``         a pattern shifted through all 38 chains     every chain's        Requirements, section Verification
                        of the placed netlists                      length and pattern   and sign-off; plan, Scan and test
+``top_grid_drop``      static drop of the top's grid with each     2.0% of 0.7 V        Requirements, section Targets;
+                       partition's current over its supply pins                         plan, Power grid
 =====================  ==========================================  ===================  ======================================
 
 The starting utilization of 62% in each partition and the die ratio are held by ``scripts/check_floorplan.py``
@@ -62,6 +64,8 @@ Target                             Runs                                         
                                    parasitics, four sessions side by side
 ``check-clock-tree-sample``        the same script on a tree that the flow builds for its small    2 min
                                    example design, to see the check pass
+``check-top-grid-drop``            ``scripts/check_top_grid_drop.py`` on the top's DEF, the bump   15 s
+                                   sources and the partitions' power in ``runs/signoff.csv``
 =================================  ==============================================================  ======
 
 The targets copy each level's files to ``build/checks/levels/`` once the stage's stamp shows that the flow has
@@ -141,6 +145,20 @@ The arrivals carry the 5% late derate of the constraints, so they stand 5% above
 For each partition the check prints the arrival at the loads of its clk pin inside it (``entry``), which is
 where the partition's own tree starts. The expanded clock paths of the latest and the earliest sink are
 written to ``build/checks/clock_tree/CORNER.paths.rpt``.
+
+Top grid drop
+-------------
+
+Sign-off's IR check at the top draws each hardened partition's whole current (about 150 mA) at one node at
+the partition's centre, which reads 5 to 7% there whatever the bump pitch (50, 40 and 30 um gave 7.2%,
+6.7% and 6.2% on VDD). ``scripts/check_top_grid_drop.py`` stands in for that part of the check. It builds
+the resistor network of the top's M7, M8 and M9 straps and the vias between M6 and M9 from the top's DEF,
+with the kit's sheet and cut resistances as sign-off reads them, holds the bump points of
+``signoff/trg_top.bumps.toml`` at the supply, and draws each partition's power evenly from the M6 to M7 vias
+that land on its supply pins. The power comes from sign-off's record of the partition's own run. The top's
+own cells (under 4 mW) are left out, and so are the M5 and M6 straps of the top, which can only lower the
+drop. It prints the worst node of each net against the top's share of 2.0%, and the drop inside each
+partition is judged by the partition's own sign-off against its 1.0%.
 
 Scan shift
 ----------
