@@ -290,6 +290,31 @@ check-floorplan-bad-input:
 	@grep -E "^FAIL  macro .* orientation W " $(BUILD)/check_floorplan_bad_input.log
 	@echo "pass  check_floorplan.py fails on an SRAM turned R90"
 
+# Supply bumps of the top, one net's bumps 40 um apart with a 16 um pad, fed at points on the M9 straps
+# under each pad. The file is committed; make it again when the die or the top's M9 straps move.
+BUMP_PITCH := 40
+BUMP_PAD := 16
+.PHONY: bumps
+bumps: final-trg_top
+	$(PYTHON) scripts/bump_sources.py --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) $(BUILD)/trg_top/final/trg_top.def \
+	  > signoff/trg_top.bumps.toml
+
+# Sign-off of every level, one whole run at a time and the partitions first, since the top reads their
+# power from their runs; then the project's own checks of what sign-off does not measure
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-levels project-checks
+signoff: final views
+	$(MAKE) --no-print-directory signoff-levels
+	$(MAKE) --no-print-directory project-checks
+
+signoff-levels:
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	done; exit $$status
+
+project-checks:
+	$(MAKE) --no-print-directory -k check-floorplan checks check-four-state report-issue-paths
+
 # Tools on this machine
 check-tools:
 	@for tool in $(TOOL_PROGRAMS); do \

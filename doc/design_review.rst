@@ -67,8 +67,8 @@ The run names refer to the testbench runs in ``design.json`` and the directed ca
    * - 11
      - The top's 2.0% IR share over the dispatch fails with point-fed bumps 50 um apart (about 2.9% estimated).
      - minor
-     - Each bump is fed over its footprint and the bump pitch is chosen for the top's share.
-     - sign-off's ir check at the top with the bump sources stated; not yet run, because the top is not routed
+     - Each bump is fed at five points over its footprint on the M9 strap under it. The M8 straps are doubled to 10.8 um and the bumps stand 40 um apart, which holds the top's grid at 1.07% (VDD) and 0.91% (VSS); the plan's 50 um gave 3.62% with the old M8 pitch and 2.02% with the new one.
+     - sign-off's ir check at the top with the bump sources of ``signoff/trg_top.bumps.toml``, which draws each partition's current at one point and stays open; ``make check-top-grid-drop`` with the partitions' current over their supply pins (the floorplan guide, section Power grid)
    * - R1
      - No fire credits; event 0 fires once in cluster 0, then 200 one-word events fire nothing. Bare dones fill the merge queues and the next one is lost, so a cluster falls one event out of step.
      - serious

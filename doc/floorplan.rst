@@ -146,7 +146,9 @@ Partitions have M1 and M2 rails on every row, M5 straps (0.12 um) at a pitch of 
 (0.288 um) at 5.4 um, and their supply pins on M6. Every SRAM gets a grid of its own with M5 straps of
 0.216 um at 1.728 um over it, joined to its M4 supply bars and to the M6 straps. The top adds the
 partitions' grid in its strips and channels, M7 straps of 0.544 um at 10.8 um that land on the
-partitions' M6 pins, and an M8 and M9 mesh of 1.6 um straps at 21.6 um, fed from the bumps on M9.
+partitions' M6 pins, M8 straps of 1.6 um at 10.8 um and M9 straps of 1.6 um at 21.6 um. It is fed from
+bumps of 16 um on M9, each net's bumps 40 um apart and the other net's half a pitch off in both directions
+(``signoff/trg_top.bumps.toml``, written by ``make bumps``).
 
 The 3% static drop is shared as 2.0% for the top and 1.0% (7.0 mV) inside each partition, since the
 drops add. Strap pitches and widths are sized by the branch-current method of Chowdhury and Breuer
@@ -178,6 +180,29 @@ The short tree-configuration SRAM binds, since its whole current falls in one se
 pitch is 1.728 um. The core grid's two straps over it had dropped 9.5 mV (1.36%) at the cluster's
 sign-off of 6bfa909. The same layouts regridded this way read 0.62% and 0.42% on VDD and VSS in the
 cluster and 0.33% in the dispatch (``runs/partition_grid.rst``).
+
+The top's share is 2.0% (14 mV). The partitions draw about 520 mW of the block's 525 mW (sign-off's runs
+of the partitions), about 2.5 W/mm2 over the die against the plan's 1.7 W/mm2, because sign-off reads the
+SRAMs at several times the requirements' estimates. ``scripts/check_top_grid_drop.py`` solves the top's M7
+to M9 grid with each partition's current drawn over the vias on its supply pins (``doc/checks.rst``,
+section Top grid drop), and chose the M8 pitch and the bump pitch:
+
+================ ============== ============ ============
+M8 pitch (um)    Bump pitch     VDD          VSS
+================ ============== ============ ============
+21.6             50 um          3.62%        3.07%
+21.6             40 um          2.18%        1.40%
+21.6             30 um          1.71%        1.23%
+10.8             50 um          2.02%        1.84%
+10.8             40 um          1.07%        0.91%
+10.8             35 um          0.76%        0.72%
+================ ============== ============ ============
+
+With M8 at 21.6 um the worst point stays at the north edge of the northern clusters, 20 um beyond the last
+M8 strap, and finer bumps hardly help. M8 carries no signals, so its straps were doubled, and the plan's
+50 um bumps then still miss the share by a little, so the bumps stand 40 um apart. The figures are from the
+routed top of 0100153, its grid regridded as listed, with the partitions' power of their sign-off runs of
+803ca9a and 5e08038.
 
 At eight lanes
 --------------

@@ -1,6 +1,6 @@
 # Bradawl-TRG top level, with the dispatch and the four clusters as hardened blocks
 
-include = "signoff/trg_top.limits.toml"
+include = ["signoff/trg_top.limits.toml", "signoff/trg_top.bumps.toml"]
 design = "design.json"
 
 [files]
