@@ -42,18 +42,18 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.sv"]
 
+# Inputs
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite BUSY (01) is served as IDLE (00), so only htrans[1] tells a transfer from none"
+
 # Resets and the AHB-Lite handshake between hclk and clk
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "raw resets from outside pins, each into a two-stage synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "scan_en selects the scan input of every flip-flop in shift, so the raw resets load no register"
 
 [[crossing]]
 scheme = "synchroniser"
