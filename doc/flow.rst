@@ -37,6 +37,12 @@ Target                      Result under ``build/LEVEL/``
 ``check-floorplan``         every level's floorplan and placed DEF held to ``doc/floorplan.rst``
 ``ci-flow``                 the flow of every level to the GDS, its checks and its equivalence
 ``doc/images/trg_top.png`` a picture of the routed top, drawn from its merged GDS with every partition
+``views``                   ``build/views/LEVEL/``: the hand-off views of every level (section Hand-off
+                            views)
+``bumps``                   ``signoff/trg_top.bumps.toml``: the top's bump sources, 40 um apart, from its
+                            routed M9 straps
+``signoff``                 every level built to its views, the whole sign-off of each level one after
+                            another with ``--record``, then the project's checks
 ========================== ===========================================================================
 
 The flow's working folders are ``build/LEVEL/orfs``. Every stage keeps its database there, and the
