@@ -19,7 +19,7 @@ scan_stitch_order,571d8c8,10,trg_top,placement,0.026,0.000,0.004,0.0991,,9247,13
 scan_stitch_order,5aff16b,10,trg_top,placement,0.030,0.000,0.005,0.0919,,9390,1367,eastern top chains' pins under the clusters
 first_route,0c04eaf,10,trg_dispatch,route,0.020,0.000,0.008,0,14,,,M4 spacing between back-to-back SRAMs; runs/first_route.rst
 first_route,0c04eaf,10,trg_cluster,route,0.037,0.000,0.010,0,2,,,M4 spacing between neighbouring SRAM pairs
-first_route,0c04eaf,10,trg_cluster,signoff,0.030,0.000,0.012,0,0,43256,,sign-off FAIL: ir 1.42%, electrical, record; latency 238 ps skew 44 ps
+first_route,0c04eaf,10,trg_cluster,signoff,0.030,0.000,0.012,0,0,43256,,sign-off FAIL: ir 1.42% and electrical and record; latency 238 ps skew 44 ps
 first_route,9de19dc,10,trg_top,global route,,,,23933,,,,four issue buses in the middle channel
 issue_pins_west,c88c565,10,trg_dispatch,final,0.028,0.000,0.001,0,0,13319,1903,SRAM pairs 0.216 um apart; issue pins on M4 around the channel
 issue_pins_west,c88c565,10,trg_cluster,final,0.042,0.000,0.011,0,0,56025,10742,issue pins on the west edge; 180.36 um high
