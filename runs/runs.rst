@@ -42,3 +42,4 @@ Records
 - ``dispatch_issue_paths.rst``: the issue path lengths of the placed and routed dispatch.
 - ``partition_grid.rst``: the partition grid sized again for its 1.0% share of IR drop, and the port
   buffer of ev_data[39].
+- ``signoff_whole.rst``: the whole sign-off of every level, and the project's checks on the same layouts.

@@ -13,3 +13,32 @@ trg_cluster,setup_slack_ns,0.04426
 trg_cluster,synth_cells,43265
 trg_cluster,timed_endpoints,79262
 trg_cluster,wire_length_um,468023
+trg_dispatch,bench_event_interval_cycles,1
+trg_dispatch,bench_fire_latency_cycles,14
+trg_dispatch,cell_area_um2,1926.47
+trg_dispatch,core_area_um2,43366.1
+trg_dispatch,die_area_um2,44408.1
+trg_dispatch,excepted_endpoints,0
+trg_dispatch,exceptions,2
+trg_dispatch,hold_slack_ns,0.00893
+trg_dispatch,period_ns,0.952
+trg_dispatch,power_mw,108.686
+trg_dispatch,setup_slack_ns,0.027938
+trg_dispatch,synth_cells,9037
+trg_dispatch,timed_endpoints,16330
+trg_dispatch,wire_length_um,440502
+trg_top,bench_event_interval_cycles,1
+trg_top,bench_fire_latency_cycles,14
+trg_top,cell_area_um2,1542.32
+trg_top,core_area_um2,231083
+trg_top,die_area_um2,231083
+trg_top,excepted_endpoints,760
+trg_top,exceptions,26
+trg_top,hold_slack_ns,0.021296
+trg_top,max_delays_ns,0.952
+trg_top,period_ns,0.952
+trg_top,power_mw,525.937
+trg_top,setup_slack_ns,0.102703
+trg_top,synth_cells,6625
+trg_top,timed_endpoints,9426
+trg_top,wire_length_um,245886

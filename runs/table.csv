@@ -41,3 +41,5 @@ flat_timing_routed,0100153,10,trg_dispatch,clock tree SS,,,,,,,,alone: 278.5 ps 
 partition_grid,803ca9a,10,trg_cluster,final,0.044,0.000,0.013,86,0,57307,,M5 at 2.7 um and SRAM straps; sign-off IR 0.32% VDD and 0.36% VSS; runs/partition_grid.rst
 partition_grid,5e08038,10,trg_dispatch,final,0.023,0.000,0.008,508,0,13494,,same grid; ev_data[39] given its own port buffer
 partition_grid,0100153,10,trg_top,final,0.101,0.000,0.023,7,0,11078,,top M5 at 2.7 um on the rebuilt partitions
+signoff_whole,483ae9a,10,trg_top,clock tree SS,,,,,,,,make checks: insertion 487.5 ps skew 53.0 ps (FF 319.4 ps and 48.9 ps); runs/signoff_whole.rst
+signoff_whole,483ae9a,10,trg_top,flat func SS,0.036,,0.013,,,254406,,make checks: setup at SS and hold at FF of the joined levels; top grid drop 1.07% and 0.91%
