@@ -1,95 +1,130 @@
-# Hand-off views
+# Hand-off views of both revisions
 
 VIEWS := $(BUILD)/views
 VIEW_LEVELS := trg_cluster trg_dispatch trg_top
 VIEW_MODES := func shift
-VIEW_WORK := $(VIEWS)/work
+VIEW_REVISIONS := base eco
 corner_lib_name = $(1)$(if $(filter slow,$(2)),,_$(2)).lib
 
-# Files of one level's views under a folder: $(1) folder, $(2) level
-view_files = $(addprefix $(1)/$(2)/$(2),.gds .lef .v .spef $(foreach mode,$(VIEW_MODES),.$(mode).sdc)) \
+# The build folder that each revision takes a level from, with the level's own file names in it. The late
+# change (ECO) has a top of its own and shares the base's partitions, the dispatch too unless the ECO has
+# built one. A folder's constraints and sign-off report go by the folder's name.
+VIEW_ECO_TOP ?= trg_top_eco
+VIEW_ECO_DISPATCH := $(if $(wildcard $(BUILD)/trg_dispatch_eco),trg_dispatch_eco,trg_dispatch)
+VIEW_FROM_base_trg_cluster := trg_cluster
+VIEW_FROM_base_trg_dispatch := trg_dispatch
+VIEW_FROM_base_trg_top := trg_top
+VIEW_FROM_eco_trg_cluster := trg_cluster
+VIEW_FROM_eco_trg_dispatch := $(VIEW_ECO_DISPATCH)
+VIEW_FROM_eco_trg_top = $(VIEW_ECO_TOP)
+
+# Files of one level's views: $(1) revision folder, $(2) level
+view_files = $(addprefix $(1)/$(2)/$(2),.gds .lef .v .spef $(foreach mode,$(VIEW_MODES),.$(mode).sdc) .signoff.json .signoff.txt) \
   $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)/$(call corner_lib_name,$(2),$(corner)))
-VIEW_FILES := $(foreach level,$(VIEW_LEVELS),$(call view_files,$(VIEWS),$(level)))
+revision_files = $(foreach level,$(VIEW_LEVELS),$(call view_files,$(VIEWS)/$(1),$(level)))
 
-.PHONY: views check-views check-views-bad-input
-views: $(VIEW_FILES)
-	@$(MAKE) --no-print-directory check-views
+# What a level's copy takes from the flow: $(1) revision, $(2) level. A partition brings its final files and
+# the abstract and Liberty views written from them; the top brings its final files and its database, from
+# which its own abstract and timing models are written below.
+view_folder = $(BUILD)/$(VIEW_FROM_$(1)_$(2))
+view_stamps = $(call view_folder,$(1),$(2))/final.stamp $(if $(filter trg_top,$(2)),,$(call view_folder,$(1),$(2))/abstract.stamp)
+view_copies = $(foreach kind,gds v spef,$(call view_folder,$(1),$(2))/final/$(2).$(kind)=$(VIEWS)/$(1)/$(2)/$(2).$(kind)) \
+  $(if $(filter trg_top,$(2)),$(call view_folder,$(1),$(2))/final/$(2).odb=$(VIEWS)/work/$(1)/trg_top.odb, \
+    $(call view_folder,$(1),$(2))/abstract/$(2).lef=$(VIEWS)/$(1)/$(2)/$(2).lef \
+    $(foreach corner,$(VIEW_CORNERS),$(call view_folder,$(1),$(2))/abstract/$(call corner_lib_name,$(2),$(corner))=$(VIEWS)/$(1)/$(2)/$(call corner_lib_name,$(2),$(corner))))
+view_sdcs = $(foreach mode,$(VIEW_MODES),constraints/$(VIEW_FROM_$(1)_$(2)).$(mode).sdc=$(VIEWS)/$(1)/$(2)/$(2).$(mode).sdc)
+view_report = $(BUILD)/signoff/$(VIEW_FROM_$(1)_$(2))/report.json
 
-# What each level's copy takes from the flow: its final files, and a partition's abstract and Liberty views
-VIEW_FINAL_KINDS := gds v spef
-VIEW_STAMPS_trg_cluster = $(BUILD)/trg_cluster/final.stamp $(BUILD)/trg_cluster/abstract.stamp
-VIEW_STAMPS_trg_dispatch = $(BUILD)/trg_dispatch/final.stamp $(BUILD)/trg_dispatch/abstract.stamp
-VIEW_STAMPS_trg_top = $(BUILD)/trg_top/final.stamp
-view_sources = $(foreach kind,$(VIEW_FINAL_KINDS),$(BUILD)/$(1)/final/$(1).$(kind)) \
-  $(if $(filter trg_top,$(1)),$(BUILD)/trg_top/final/trg_top.odb,$(BUILD)/$(1)/abstract/$(1).lef \
-    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(call corner_lib_name,$(1),$(corner))))
+.PHONY: views views-eco check-views check-views-eco check-views-bad-input views-eco-bad-input
+
+# Collect every file that can be made, then fail on any that is missing
+views:
+	@echo "views: base revision in $(VIEWS)/base"
+	@$(MAKE) --no-print-directory -k view-files-base; status=$$?; \
+	  $(MAKE) --no-print-directory check-views || status=1; exit $$status
+
+view-files-%:
+	@:
+$(foreach revision,$(VIEW_REVISIONS),$(eval view-files-$(revision): $(call revision_files,$(revision))))
+
+# The late change must exist before anything of it is collected
+VIEW_ECO_INPUTS = $(BUILD)/$(VIEW_ECO_TOP)/final.stamp $(addprefix $(BUILD)/$(VIEW_ECO_TOP)/final/trg_top.,gds v spef odb) \
+  $(foreach mode,$(VIEW_MODES),constraints/$(VIEW_ECO_TOP).$(mode).sdc) signoff/$(VIEW_ECO_TOP).toml
+
+views-eco:
+	@status=0; for file in $(VIEW_ECO_INPUTS); do \
+	  [ -e $$file ] || { echo "FAIL  views-eco: $$file does not exist, so the late change is not built or is being rebuilt"; status=1; }; \
+	done; exit $$status
+	@echo "views: late change in $(VIEWS)/eco, with the top of $(BUILD)/$(VIEW_ECO_TOP) and the dispatch of $(BUILD)/$(VIEW_ECO_DISPATCH)"
+	@$(MAKE) --no-print-directory -k view-files-eco; status=$$?; \
+	  $(MAKE) --no-print-directory check-views-eco || status=1; exit $$status
 
 # Copy a level's files in one step once its stages have finished, so that a rebuild cannot mix two runs. The
-# flow removes a stage's stamp when the stage starts and writes it after the files, so a missing stamp or a
-# file newer than its stamp means the level is being rebuilt. The abstract must be newer than the final stage
-# it was written from.
+# top's copy fails when a partition was rebuilt after it, since its files would then belong to an older
+# partition. The constraints carry no stamp and are copied as they stand.
 define view_copy_rule
-$(VIEW_WORK)/$(1).copied: $(wildcard $(VIEW_STAMPS_$(1))) $(if $(filter trg_top,$(1)),$(foreach level,$(PARTITIONS),$(VIEW_WORK)/$(level).copied))
-	@mkdir -p $(VIEWS)/$(1) $(VIEW_WORK)
-	@echo "views: copying $(1)"
-	@stamps="$(VIEW_STAMPS_$(1))"; \
-	  for stamp in $$$$stamps; do [ -f $$$$stamp ] || { echo "FAIL  views: no $$$$stamp, $(1) is being rebuilt"; exit 1; }; done; \
-	  before=$$$$(stat -c %Y $$$$stamps); \
-	  newest=$$$$(ls -t $$$$stamps | head -1); \
-	  [ $$$$newest = $$$$(echo $$$$stamps | awk '{ print $$$$NF }') ] || \
-	    { echo "FAIL  views: $(1)'s abstract is older than its final stage"; exit 1; }; \
-	  for file in $(view_sources); do \
-	    [ -f $$$$file ] && [ ! $$$$file -nt $$$$newest ] || { echo "FAIL  views: $$$$file is missing or being rebuilt"; exit 1; }; \
-	    copy=$(VIEWS)/$(1)/$$$$(basename $$$$file); \
-	    case $$$$file in *.odb) copy=$(VIEW_WORK)/$$$$(basename $$$$file) ;; esac; \
-	    cp -p $$$$file $$$$copy.part && mv $$$$copy.part $$$$copy; \
-	  done; \
-	  [ "$$$$(stat -c %Y $$$$stamps)" = "$$$$before" ] || { echo "FAIL  views: $(1) was rebuilt while it was copied"; \
-	    rm -f $$@; exit 1; }; \
-	  for stamp in $$$$stamps; do cp -p $$$$stamp $(VIEW_WORK)/$(1).$$$$(basename $$$$stamp); done
-	$(if $(filter trg_top,$(1)),@for level in $(PARTITIONS); do \
-	  if [ $(VIEW_WORK)/$$$$level.final.stamp -nt $(VIEW_WORK)/trg_top.final.stamp ]; then \
-	    echo "FAIL  views: $$$$level was rebuilt after the top; collect the views once the top is rebuilt on it"; \
-	    rm -f $$@; exit 1; fi; done)
-	@for mode in $(VIEW_MODES); do cp constraints/$(1).$$$$mode.sdc $(VIEWS)/$(1)/$(1).$$$$mode.sdc; done
+$(VIEWS)/work/$(1)/$(2).copied: $(wildcard $(call view_stamps,$(1),$(2))) \
+    $(if $(filter trg_top,$(2)),$(foreach level,$(PARTITIONS),$(VIEWS)/work/$(1)/$(level).copied))
+	@mkdir -p $(VIEWS)/$(1)/$(2) $(VIEWS)/work/$(1)
+	@$(PYTHON) scripts/collect_views.py --revision $(1) --level $(2) --stamps $(call view_stamps,$(1),$(2)) \
+	  --copy $(call view_copies,$(1),$(2)) --sources $(VIEWS)/$(1)/$(2)/sources.txt \
+	  $(if $(filter trg_top,$(2)),--older $(foreach level,$(PARTITIONS),$(call view_folder,$(1),$(level))/final.stamp))
+	@for pair in $(call view_sdcs,$(1),$(2)); do \
+	  [ -f $$$${pair%%=*} ] || { echo "FAIL  views: $$$${pair%%=*} is missing"; exit 1; }; \
+	  cp $$$${pair%%=*} $$$${pair#*=} && echo "copy $$$$(basename $$$${pair#*=}) $$$${pair%%=*}" >> $(VIEWS)/$(1)/$(2)/sources.txt; \
+	done
 	@touch $$@
 
-$(filter-out $(VIEWS)/$(1)/$(1).odb,$(foreach file,$(view_sources),$(VIEWS)/$(1)/$(notdir $(file)))) \
-  $(if $(filter trg_top,$(1)),$(VIEW_WORK)/trg_top.odb) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1).$(mode).sdc): $(VIEW_WORK)/$(1).copied
+$(foreach pair,$(call view_copies,$(1),$(2)) $(call view_sdcs,$(1),$(2)),$(lastword $(subst =, ,$(pair)))): \
+  $(VIEWS)/work/$(1)/$(2).copied
+
+# The sign-off report of the level, and a summary that says whether it was run on these files
+$(VIEWS)/$(1)/$(2)/$(2).signoff.json: $(VIEWS)/work/$(1)/$(2).copied $(wildcard $(call view_report,$(1),$(2))) \
+    scripts/signoff_summary.py
+	@[ -f $(call view_report,$(1),$(2)) ] || { echo "FAIL  views: no sign-off report $(call view_report,$(1),$(2)) \
+	  for $(1) $(2); a sign-off run of signoff/$(VIEW_FROM_$(1)_$(2)).toml writes it"; exit 1; }
+	@cp $(call view_report,$(1),$(2)) $$@.part && mv $$@.part $$@
+	@$(PYTHON) scripts/signoff_summary.py $$@ --out $(VIEWS)/$(1)/$(2)/$(2).signoff.txt \
+	  --view $(foreach level,$(if $(filter trg_top,$(2)),$(VIEW_LEVELS),$(2)),$(call view_copies,$(1),$(level)) $(call view_sdcs,$(1),$(level)))
+
+$(VIEWS)/$(1)/$(2)/$(2).signoff.txt: $(VIEWS)/$(1)/$(2)/$(2).signoff.json
 endef
-$(foreach level,$(VIEW_LEVELS),$(eval $(call view_copy_rule,$(level))))
+$(foreach revision,$(VIEW_REVISIONS),$(foreach level,$(VIEW_LEVELS),$(eval $(call view_copy_rule,$(revision),$(level)))))
 
-# The top's abstract, written in a session of its own from the routed database
-VIEW_TOP := $(VIEWS)/trg_top
-VIEW_TOP_LEFS = $(SYNTH_LEFS) $(VIEWS)/trg_cluster/trg_cluster.lef $(VIEWS)/trg_dispatch/trg_dispatch.lef
+# The top's abstract and timing models of a revision: $(1) revision. Each is written in a session of its own
+# from the copied database, with the revision's partitions; the models read the functional constraints
+# without their driving cells, as the partitions' do.
+view_top_lefs = $(SYNTH_LEFS) $(foreach level,$(PARTITIONS),$(VIEWS)/$(1)/$(level)/$(level).lef)
 
-$(VIEW_TOP)/trg_top.lef: $(VIEW_WORK)/trg_top.odb scripts/views_top_lef.tcl $(VIEWS)/trg_cluster/trg_cluster.lef \
-    $(VIEWS)/trg_dispatch/trg_dispatch.lef
-	@echo "views: trg_top abstract"
-	@VIEW_LEFS="$(VIEW_TOP_LEFS)" VIEW_ODB=$< VIEW_LEF=$@ \
-	  $(PNR_CMD) scripts/views_top_lef.tcl > $(VIEW_WORK)/trg_top.lef.log 2>&1 || { tail -20 $(VIEW_WORK)/trg_top.lef.log; rm -f $@; exit 1; }
+define view_top_rules
+$(VIEWS)/$(1)/trg_top/trg_top.lef: $(VIEWS)/work/$(1)/trg_top.odb scripts/views_top_lef.tcl \
+    $(foreach level,$(PARTITIONS),$(VIEWS)/$(1)/$(level)/$(level).lef)
+	@echo "views: $(1) trg_top abstract"
+	@VIEW_LEFS="$(call view_top_lefs,$(1))" VIEW_ODB=$$< VIEW_LEF=$$@ \
+	  $(PNR_CMD) scripts/views_top_lef.tcl > $(VIEWS)/work/$(1)/trg_top.lef.log 2>&1 || \
+	  { tail -20 $(VIEWS)/work/$(1)/trg_top.lef.log; rm -f $$@; exit 1; }
 
-$(VIEW_WORK)/trg_top.views.sdc: $(SDC_trg_top)
-	@mkdir -p $(VIEW_WORK)
-	grep -v "^[[:space:]]*set_driving_cell" $< > $@
+$(VIEWS)/work/$(1)/trg_top.views.sdc: $(VIEWS)/$(1)/trg_top/trg_top.func.sdc
+	@grep -v "^[[:space:]]*set_driving_cell" $$< > $$@
+endef
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_top_rules,$(revision))))
 
-# The top's timing model of each corner, with the partitions' views of that corner, in a session of its own as
-# the partitions' are. The model reads the functional constraints without their driving cells.
 define view_top_lib_rule
-$(VIEW_TOP)/$(call corner_lib_name,trg_top,$(1)): $(VIEW_WORK)/trg_top.odb $(VIEW_TOP)/trg_top.spef $(VIEW_WORK)/trg_top.views.sdc \
-    flow/scripts/write_views.tcl \
-    $(foreach level,$(PARTITIONS),$(VIEWS)/$(level)/$(call corner_lib_name,$(level),$(1)) $(VIEWS)/$(level)/$(level).lef)
-	@echo "views: trg_top $(1) timing model"
-	@VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(CORNER_TAG_$(1))) \
-	    $(foreach level,$(PARTITIONS),$(VIEWS)/$(level)/$(call corner_lib_name,$(level),$(1)))" \
-	  VIEW_LEFS="$(VIEW_TOP_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) VIEW_ODB=$(VIEW_WORK)/trg_top.odb \
-	  VIEW_SPEF=$(VIEW_TOP)/trg_top.spef VIEW_TREE=1 VIEW_SDC=$(VIEW_WORK)/trg_top.views.sdc VIEW_LIB=$$@ VIEW_LEF= \
-	  $(PNR_CMD) flow/scripts/write_views.tcl > $(VIEW_WORK)/trg_top.$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/trg_top.$(1).log; rm -f $$@; exit 1; }
+$(VIEWS)/$(1)/trg_top/$(call corner_lib_name,trg_top,$(2)): $(VIEWS)/work/$(1)/trg_top.odb $(VIEWS)/$(1)/trg_top/trg_top.spef \
+    $(VIEWS)/work/$(1)/trg_top.views.sdc flow/scripts/write_views.tcl \
+    $(foreach level,$(PARTITIONS),$(VIEWS)/$(1)/$(level)/$(call corner_lib_name,$(level),$(2)) $(VIEWS)/$(1)/$(level)/$(level).lef)
+	@echo "views: $(1) trg_top $(2) timing model"
+	@VIEW_CORNER=$(2) VIEW_LIBS="$(call corner_libs,$(CORNER_TAG_$(2))) \
+	    $(foreach level,$(PARTITIONS),$(VIEWS)/$(1)/$(level)/$(call corner_lib_name,$(level),$(2)))" \
+	  VIEW_LEFS="$(call view_top_lefs,$(1))" PLATFORM_DIR=$(PLATFORM_DIR) VIEW_ODB=$(VIEWS)/work/$(1)/trg_top.odb \
+	  VIEW_SPEF=$(VIEWS)/$(1)/trg_top/trg_top.spef VIEW_TREE=1 VIEW_SDC=$(VIEWS)/work/$(1)/trg_top.views.sdc \
+	  VIEW_LIB=$$@ VIEW_LEF= \
+	  $(PNR_CMD) flow/scripts/write_views.tcl > $(VIEWS)/work/$(1)/trg_top.$(2).log 2>&1 || \
+	  { tail -20 $(VIEWS)/work/$(1)/trg_top.$(2).log; rm -f $$@; exit 1; }
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_top_lib_rule,$(corner))))
+$(foreach revision,$(VIEW_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_top_lib_rule,$(revision),$(corner)))))
 
-# Every expected view must exist and hold something: $(1) folder
+# Every expected view must exist and hold something: $(1) revision folder
 define check_views_in
 	@status=0; count=0; for file in $(foreach level,$(VIEW_LEVELS),$(call view_files,$(1),$(level))); do \
 	  count=$$((count + 1)); \
@@ -99,18 +134,28 @@ define check_views_in
 endef
 
 check-views:
-	$(call check_views_in,$(VIEWS))
+	$(call check_views_in,$(VIEWS)/base)
 
-# Every view present but the dispatch's fast Liberty view
+check-views-eco:
+	$(call check_views_in,$(VIEWS)/eco)
+
+# Every view present but the dispatch's fast Liberty view; and a late change that was never built
 VIEWS_BAD := $(BUILD)/checks/views_bad_input
 checks-bad-input: check-views-bad-input
 
-check-views-bad-input:
+check-views-bad-input: views-eco-bad-input
 	@rm -rf $(VIEWS_BAD)
-	@for file in $(foreach level,$(VIEW_LEVELS),$(call view_files,$(VIEWS_BAD),$(level))); do \
+	@for file in $(foreach level,$(VIEW_LEVELS),$(call view_files,$(VIEWS_BAD)/base,$(level))); do \
 	  mkdir -p $$(dirname $$file); echo view > $$file; done
-	@rm $(VIEWS_BAD)/trg_dispatch/trg_dispatch_fast.lib
+	@rm $(VIEWS_BAD)/base/trg_dispatch/trg_dispatch_fast.lib
 	@if $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) check-views > $(VIEWS_BAD).log 2>&1; then \
 	  echo "FAIL  views passed with a missing file"; exit 1; fi
 	@grep -E "^FAIL  views: .*trg_dispatch_fast.lib is missing" $(VIEWS_BAD).log
 	@echo "pass  views fails on a missing file"
+
+views-eco-bad-input:
+	@mkdir -p $(BUILD)/checks
+	@if $(MAKE) --no-print-directory VIEW_ECO_TOP=trg_top_never_built views-eco > $(BUILD)/checks/views_eco_bad_input.log 2>&1; then \
+	  echo "FAIL  views-eco passed without a late change"; exit 1; fi
+	@grep -E "^FAIL  views-eco: .*trg_top_never_built/final.stamp does not exist" $(BUILD)/checks/views_eco_bad_input.log
+	@echo "pass  views-eco fails when the late change does not exist"
