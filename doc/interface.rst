@@ -106,6 +106,8 @@ The block sends a fire handle (fire_valid high for one edge, with fire_data) onl
 
 Fire handles leave in event order (the order in which the walker took the events). The fires of one event leave in ascending rule number. Fires are never dropped: when credits run out, fires wait, the block stops admitting work, the ingress FIFO fills and ev_credit stops.
 
+In the late-change revision the order encoder is moved north, and the fire link's pins stand on the east half of the north edge. fire_valid and fire_data then have an output delay of 475 ps, and fire_credit gets an input delay of 475 ps as well, in place of the base's 360 ps. The credit comes back from the order encoder over the same longer wire that carries the fires, so it can arrive as late as they may. A layout that meets 475 ps also meets 360 ps, so the stricter figure serves whichever the order encoder needs. The other budgets of the fire link are those of the base (Timing constraints, section Ports of the top).
+
 Tables
 ------
 
