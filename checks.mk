@@ -172,6 +172,17 @@ check-flat-timing-bad-input:
 	  SDC=$(CASES)/check_flat_timing/slow_crossing.sdc REPORT_DIR=$(CHECKS) \
 	  sta -no_splash -exit scripts/check_flat_timing.tcl,^FAIL  flat_timing func SS setup -718)
 
+# Hold at the fast corner with the wires' early delay cut from the SDC's 0.95 to 0.81 (0.85 x 0.95), as a
+# stand-in for the minimum-RC corner that the kit's one set of RC rules lacks (doc/constraints.rst, Hold margin)
+.PHONY: report-hold-wire-spread
+report-hold-wire-spread: $(FLAT_INPUTS)
+	@$(JOINED_GUARD); $(STA_LOCK); folder=$(CHECKS)/flat_timing/func-FF-wires81; mkdir -p $$folder; \
+	MODE=func CORNER=FF TOP=trg_top NETLISTS="$(CHECK_NETLISTS)" SPEFS="$(call flat_spefs,FF)" NET_DELAY_EARLY=0.81 \
+	  ESTIMATED=$(FLAT_ESTIMATED) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SDC=constraints/trg_top.func.sdc \
+	  REPORT_DIR=$$folder $(TIME_LIMIT) sta -no_splash -exit scripts/check_flat_timing.tcl > $$folder/flat_timing.log 2>&1; \
+	sed -n '/^crossing/,$$p' $$folder/flat_timing.log; grep -E "^(PASS|FAIL)" $$folder/flat_timing.log || \
+	  { echo "FAIL  hold wire spread: no verdict, see $$folder/flat_timing.log"; exit 1; }
+
 # Clock insertion delay and skew of the whole block, from the top's clk pin, at both corners.
 # The stage must be one whose netlists hold the clock trees.
 CLOCK_CHECK = env CLOCK=clk LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 SDC=constraints/trg_top.func.sdc TOP=trg_top \

@@ -64,6 +64,12 @@ set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x28}]
 set_timing_derate -cell_delay -early 0.90 $srams
 set_timing_derate -cell_delay -late 1.10 $srams
 
+# Shorten the wires' early delay when asked, as a stand-in for a minimum-RC extraction that the kit lacks
+if { [info exists ::env(NET_DELAY_EARLY)] && $::env(NET_DELAY_EARLY) != 1.0 } {
+  set_timing_derate -net_delay -early $::env(NET_DELAY_EARLY)
+  puts "note  wire delays derated by $::env(NET_DELAY_EARLY) for early (hold) paths"
+}
+
 # Time the block
 report_checks -path_delay max -group_path_count 5 -fields { cap slew fanout } -digits 1 > $::env(REPORT_DIR)/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields { cap slew fanout } -digits 1 > $::env(REPORT_DIR)/hold.rpt
