@@ -176,29 +176,94 @@ inversions are odd, from the first bit after the unknown start.
 Four-state reset
 ----------------
 
-``four_state`` simulates the top from power-up in four states and holds every control output to 0 or 1 once
-the resets have defined it. Every register starts unknown, and every input except the two resets is held at an
-idle value from time 0 (``ev_valid``, ``fire_credit``, ``hsel``, ``htrans`` and ``scan_en`` at 0, ``hready`` at
-1). The testbench ``tb/four_state_tb.sv`` releases rst_n after 2.25 clk periods and hresetn after 2.25 hclk
-periods, just over the shortest holds of the interface specification (sections Core reset and AHB-Lite reset).
-It samples the outputs at every falling edge, where each shows what the last rising edge made, and stops 120 clk
-edges after edge 0. Edges are counted from each clock's edge 0, so the edges of the reset are negative.
+``four_state`` simulates the top in four states from power-up, then through a core reset and an AHB-Lite reset
+that each fall in traffic. It holds the four control outputs to 0 or 1 at every edge once the resets have
+defined them, and holds the outputs and the AHB-Lite responses to the values that the interface specification
+gives around each reset. Every register starts unknown. The testbench ``tb/four_state_tb.sv`` plays the feature
+engine, the order encoder and a single AHB-Lite master (``hready`` is the block's own ``hreadyout``). It drives
+the inputs at the falling edge of their clock and samples the outputs at every falling edge, where each shows
+what the last rising edge made. Edges are counted from edge 0 of the last reset of their clock, so the edges of
+a reset are negative.
 
-==============  =====  ============================  ==========================================================
-Output          Clock  Checked from                  Reason
-==============  =====  ============================  ==========================================================
-ev_credit       clk    edge 16                       the core reset has ended at edge 16
-fire_valid      clk    edge 16                       the same
-hreadyout       hclk   second rising edge, edge -1   hreadyout is high from the second hclk edge after hresetn
-                                                     falls
-hresp           hclk   second rising edge, edge -1   hresp is 0 from the same edge
-fire_data       clk    not checked                   valid only with fire_valid, from a register without reset
-hrdata          hclk   not checked                   valid only in a read data phase
-scan_out        clk    not checked                   carries the chains, which have no reset, in functional mode
-==============  =====  ============================  ==========================================================
+The run has three phases:
 
-The script prints the unknown bits of each data output at the last sample, and for each control output the
-edge from which it stays known. It runs on three views of the block:
+=======================  ==============================================================================
+Phase                    What the testbench does
+=======================  ==============================================================================
+Power-up                 Both resets fall at time 0. rst_n is released after 2.25 clk periods and
+                         hresetn after 2.25 hclk periods, just over the shortest holds of the interface
+                         specification (sections Core reset and AHB-Lite reset). Every other input
+                         stays idle for 120 clk edges (``ev_valid``, ``fire_credit``, ``hsel``,
+                         ``htrans`` and ``scan_en`` at 0). The testbench then loads the rule set below,
+                         enables the instrument and sends events for 300 clk edges.
+Core reset               rst_n falls at the first falling clk edge after the address phase of a STATUS
+                         read, while the read waits for the core, events wait in the ingress FIFO and
+                         fires leave on every credit. It stays low for 16 clk periods. An ID read and
+                         an EVENTS read follow during the reset. A CONTROL read has its address phase
+                         at the first rising hclk edge after clk edge 16 and is repeated until it ends
+                         with OKAY. STATUS, EVENTS, DROPPED, FIRES and DATA0 are then read. The 16
+                         returned credits carry 16 events into the FIFO, where they wait for the enable
+                         that follows, and traffic runs for 300 more clk edges.
+AHB-Lite reset           hresetn falls at the falling hclk edge after the address phase of a STATUS read
+                         and stays low for four hclk periods, while the core runs on. A DATA0 read has
+                         its address phase at hclk edge 0, and CONTROL is read after it. Traffic runs
+                         for 300 more clk edges and then drains, and EVENTS, DROPPED and FIRES are
+                         read at the end.
+=======================  ==============================================================================
+
+In the rule set, feature 5 has a one-word share in every cluster with rule 0 term 0 of lanes 0 and 3. Their
+thresholds are zero (set and clear at 0) and their trees fire on that term alone with a rearm count of 1. The
+feature engine sends values of 100 and -100 in turn on every credit it holds, and every eighth event is for
+feature 1029, which is dropped. Each positive event fires all eight rules, so the fire port is busy at every
+edge and backs the event link up. The order encoder keeps eight fire credits outstanding.
+
+The check holds the following. The edges given for a value (ev_credit high at edges 18 to 33, for example) are
+those at which a partner reads the output, as the interface specification counts them, so each is one edge
+after the sample that shows the value.
+
+===============================================  ==============================================================
+Output or transfer                               Held to
+===============================================  ==============================================================
+ev_credit, fire_valid                            0 or 1 at every sample from clk edge 16 of power-up to the end
+hreadyout, hresp                                 0 or 1 at every sample from the second rising hclk edge of
+                                                 power-up (edge -1) to the end
+ev_credit and fire_valid at each core reset      low from edge 16 of power-up, or from the eighth edge after
+                                                 rst_n falls, ev_credit high at edges 18 to 33 and both low
+                                                 again until the instrument is enabled
+hreadyout and hresp at each AHB-Lite reset       1 and 0 from the second rising edge after hresetn falls until
+                                                 it rises
+Traffic at each reset in traffic                 at least one fire and one event credit in the 32 clk edges
+                                                 before the fall
+Event processing during the AHB-Lite reset       at least one fire and one event credit while hresetn is low
+STATUS read waiting when rst_n falls             ERROR
+ID and EVENTS read during the core reset         OKAY with 0x54524701, and ERROR
+CONTROL read from clk edge 16 on                 its first address phase at the first rising hclk edge after
+                                                 clk edge 16, ERROR only within 8 hclk periods of that edge,
+                                                 then OKAY with 0
+STATUS, EVENTS, DROPPED, FIRES after it          0x2 (disabled and idle), 0, 0 and 0
+DATA0 after the core reset                       the value written before the reset
+DATA0 read at hclk edge 0                        OKAY with 0, with at most three wait states
+CONTROL after the AHB-Lite reset                 OKAY with 1
+EVENTS, DROPPED and FIRES at the end             the events, dropped events and fires that the partners counted
+                                                 since the core reset
+Fires since the core reset                       eight for each positive event, as the rules give
+fire_data                                        0 or 1 at every sample with fire_valid high
+Every read that ends with OKAY                   data of 0 and 1 only
+===============================================  ==============================================================
+
+At power-up the windows start where the specification first defines each output: the core reset has ended at
+clk edge 16, and hreadyout and hresp are fixed from the second hclk edge after hresetn falls (time 0 here).
+At a later reset the outputs were already known, so they are checked straight through it. Each phase must
+reach 256 clk edges past edge 16 of its core reset, or 100 hclk edges past edge 0 of its AHB-Lite reset,
+before the next reset or the end of the run. scan_out carries the chains, which have no reset, and is only
+reported.
+
+The check fails on any of the above, on a missing file, on a line of the simulator's output that it cannot
+read (a message of the simulator included), on a non-zero exit of the simulator, on a bench that stops at one
+of its bounds (40 reads of a register that never answers as expected, or no end after 20 us of simulated time)
+and on a run longer than 600 s. It prints a line for each output in each phase, for each reset and for each
+transfer of the resets, with the edge from which each control output stays known at power-up, and the unknown
+bits of the data outputs at the last sample. It runs on three views of the block:
 
 - the RTL of ``design.json``, with the testbench's SRAM and clock gate models,
 - the synthesized netlists, ``build/LEVEL/synth/synth.v``,
@@ -208,27 +273,68 @@ The netlists of the three levels are copied to ``build/four_state/`` once each s
 and linked under the top with the kit's cell models and the testbench's SRAM models, as for ``scan_shift``.
 They run without timing.
 
-``make check-four-state`` runs all three views in about 8 s, and ``make check-four-state-bad-input`` shows the
-check failing on ``tests/cases/check_four_state/unreset_credit.sv``. That small top counts its owed credits down
-in a register without reset, which stays unknown, and the check ends with ``FAIL  four_state unreset_credit: 1 of
-4 control outputs unknown after reset: ev_credit``. The targets are in ``tb/bench.mk``.
+``make check-four-state`` runs all three views in 13 to 21 s, depending on the machine's load, and ``make
+check-four-state-bad-input`` shows the check failing on two bad inputs in ``tests/cases/check_four_state/``.
+``unreset_credit.sv`` is a small top that counts its owed credits down in a register without reset, so ev_credit
+is unknown from power-up on.
+``lost_owed_count.patch`` is applied to a copy of the RTL's event port, which then loads its owed count with
+an unknown value at every core reset after the first. It passes power-up and fails from edge 17 after the core
+reset in traffic, the first edge at which it would return a credit. The check also reports that ev_credit is
+not high at edges 18 to 33 and that no fire or credit moves during the AHB-Lite reset, because the feature
+engine never gets a credit again. The targets are in ``tb/bench.mk``.
 
-=====================  =====================================================================  ======
-View                   Edge from which each control output stays known                        Result
-=====================  =====================================================================  ======
-RTL                    ev_credit clk edge 2, fire_valid clk edge -2, hreadyout and hresp      PASS
-                       hclk edge -2
-Synthesized netlists   ev_credit and fire_valid clk edge 2, hreadyout and hresp hclk edge -1  PASS
-Routed netlists        the same as the synthesized netlists                                   PASS
-=====================  =====================================================================  ======
+===========================  ===================================================================================
+Bad input                    Expected failure
+===========================  ===================================================================================
+``unreset_credit.sv``        ``FAIL  four_state unreset_credit: 1 of 4 control outputs unknown after reset:
+                             ev_credit (x after the power-up ...``
+``lost_owed_count.patch``    ``FAIL  four_state lost_owed_count: 1 of 4 control outputs unknown after reset:
+                             ev_credit (x after the core reset in traffic ...``
+===========================  ===================================================================================
+
+Results
+~~~~~~~
+
+The run of commit d0746b5 read the netlists in ``build/`` at that time, on the RTL frozen at b3f2569:
+
+=====================  ===============================================================  ==========  ======
+View                   Edge from which each control output stays known at power-up      Simulation  Result
+=====================  ===============================================================  ==========  ======
+RTL                    ev_credit clk edge 2, fire_valid clk edge -2, hreadyout and      2.4 s       PASS
+                       hresp hclk edge -2
+Synthesized netlists   ev_credit and fire_valid clk edge 2, hreadyout and hresp hclk    6.0 s       PASS
+                       edge -1
+Routed netlists        the same as the synthesized netlists                             8.2 s       PASS
+=====================  ===============================================================  ==========  ======
+
+After power-up the three views agree at every sample of every output but scan_out, and in every transfer. In
+each of them:
+
+- 29 fires and 8 event credits pass in the 32 clk edges before rst_n falls, and 28 fires and 7 credits
+  before hresetn falls, 11 fires and 4 credits while it is low,
+- the STATUS read waiting at the core reset ends with ERROR after 4 wait states,
+- the first CONTROL read after the core reset starts 0.16 ns after clk edge 16 and ends with ERROR, and the
+  second, 7.66 ns after clk edge 16, with OKAY and 0,
+- the DATA0 read at hclk edge 0 ends with OKAY and 0 after 1 wait state, and the CONTROL read after it with
+  OKAY and 1 after 9,
+- 203 events (25 dropped) are taken and 712 fires leave after the core reset, as the rules give.
 
 The RTL reads optimistic, because an ``if`` on an unknown condition takes its ``else`` branch, so the gates
-give the true edges. ev_credit and fire_valid are known from edge 2, two edges after the core reset register is
-first set and long before edge 16, and hreadyout and hresp are known exactly from the second hclk edge. fire_data
-stays unknown until the first fire, and 37 of the 38 scan outputs of the routed block stay unknown.
+give the true edges at power-up. ev_credit and fire_valid are known from edge 2, two edges after the core reset
+register is first set and long before edge 16, and hreadyout and hresp are known exactly from the second hclk
+edge. Of the 38 scan outputs, 4 of the routed block are still unknown at the end.
 
-The check does not cover a second reset after power-up, transfers that arrive during a reset, unknown values on
-the inputs, or timing.
+The check leaves out:
+
+- unknown values on the inputs, which the testbench always drives to 0 or 1,
+- timing, because the netlists run without delays, so a reset edge close to a clock edge and the
+  synchronizers' metastability are not modelled,
+- a reset at any other point of the traffic or of a transfer, or of another length, since each reset falls
+  once at one point and with one length (16 clk periods, four hclk periods),
+- both resets at once, a reset during a table write, a sweep or a pending enable, and a write in flight when
+  hresetn falls,
+- rule sets other than the small one above,
+- the scan ports, which stay at 0, and scan_out.
 
 Issue paths
 -----------
