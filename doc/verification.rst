@@ -148,6 +148,11 @@ Each test takes ``+seed``, and some take a size: ``+events`` (workload), ``+roun
 
 The partitions are tested where they stand. ``designs/trg_dispatch.json`` and ``designs/trg_cluster.json`` name the same bench and runs with the instances ``dut.u_dispatch`` and ``dut.u_cluster_0``.
 
+Four-state reset check
+----------------------
+
+Apart from the bench, ``make check-four-state`` simulates the top in four states on the RTL and on the synthesized and routed netlists, from power-up through a core reset and an AHB-Lite reset that each fall in traffic. It holds ev_credit, fire_valid, hreadyout and hresp to 0 or 1 at every edge once the resets have defined them, and checks the outputs and responses that the interface specification gives around each reset, with an access in the first cycle after each reset ends. Project checks, section Four-state reset, describes it with its results and what it leaves out: unknown inputs, timing, resets at other points of the traffic or of other lengths, both resets at once and the scan ports.
+
 Results
 -------
 
