@@ -112,6 +112,31 @@ skew over every register and SRAM               120 ps
 
 The top's own registers are balanced to the same 580 ps, so that every level has the same mean arrival and the partition budgets hold at the top. Of the 120 ps of skew, 40 ps are for the top, 60 ps are within a partition and 20 ps are margin. The SDC files set no clock latency. A partition is timed with its own tree from its clock pin, and the top with the partitions' Liberty views, which carry each partition's insertion delay.
 
+Hold margin
+-----------
+
+Sign-off times hold at the fast corner with the 10 ps of hold uncertainty and an early derate of 0.95 on cells and wires (0.90 on the SRAMs, which have only a typical view). Two effects are left out of that analysis, and the hold slack must cover them.
+
+- Wire spread. One set of RC rules serves the slow and the fast corner, so the fast corner's wires keep their nominal delay. A minimum-RC corner would shorten the short wires of a hold path. ``make report-hold-wire-spread`` stands in for it by timing the joined levels at FF with the early wire derate lowered from 0.95 to 0.81, that is 15% less wire delay.
+- Crosstalk. No signal integrity analysis is run, and an aggressor that switches with the victim speeds it up. The hold paths within a level are short, so an allowance of 5 ps is taken for this. It is not measured.
+
+The hold slack of register-to-register paths must therefore be at least the measured wire-spread loss plus 5 ps. The repair in the flow aims at 15 ps in the partitions (``HOLD_SLACK_MARGIN`` in ``flow/common.mk``) and 25 ps at the top, which leaves room for the differences between the flow's extraction and sign-off's. A partition's input ports are timed at sign-off with a minimum input delay of 0 ps, so their worst hold paths are judged in flat timing, where the top's wiring adds to them.
+
+Flat timing of the layouts of a9cf530 (``make check-flat-timing`` and ``make report-hold-wire-spread`` on 6d65ad0) gives the following worst hold slack at FF. The rows between levels are each the worst copy.
+
+============================  ============  ====================  ============
+Paths                         Nominal       Wires 15% faster      Loss
+============================  ============  ====================  ============
+Within a cluster              12.0 ps       7.4 ps                4.6 ps
+Within the dispatch           12.2 ps       8.5 ps                3.7 ps
+Within the top                21.1 ps       17.7 ps               3.4 ps
+Top to the dispatch           39.5 ps       27.3 ps               12.2 ps
+Dispatch to a cluster         70.2 ps       62.0 ps               8.2 ps
+Top to a cluster              58.4 ps       43.3 ps               15.1 ps
+============================  ============  ====================  ============
+
+Every row keeps more than the 5 ps crosstalk allowance after its wire-spread loss, so the margin covers both effects. The partitions' internal paths keep the least beyond them, 2.4 ps in a cluster and 3.5 ps in the dispatch.
+
 Exceptions
 ----------
 
