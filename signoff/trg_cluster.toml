@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# The cluster at its own ports: threshold beats with a word between them, and idle after every record
+[[extra_bench]]
+top = "trg_cluster_tb"
+files = ["model/trg_model_pkg.sv", "tb/trg_cluster_tb.sv"]
+

@@ -53,3 +53,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# The dispatch at its own ports: table commands whose fields are valid only with table_valid
+[[extra_bench]]
+top = "trg_dispatch_tb"
+files = ["tb/trg_dispatch_tb.sv"]
