@@ -59,3 +59,31 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 top = "trg_cluster_tb"
 files = ["model/trg_model_pkg.sv", "tb/trg_cluster_tb.sv"]
 
+# The rule-entry sweep of the top's bench, which reaches every entry of the four clusters
+[[extra_bench]]
+top = "trg_tb"
+files = [
+  "rtl/trg_ahb_slave.sv",
+  "rtl/trg_control.sv",
+  "rtl/trg_core_reset.sv",
+  "rtl/trg_dispatch.sv",
+  "rtl/trg_dispatch_command.sv",
+  "rtl/trg_dispatch_issue.sv",
+  "rtl/trg_event_port.sv",
+  "rtl/trg_fabric_reset.sv",
+  "rtl/trg_fire_port.sv",
+  "rtl/trg_host.sv",
+  "rtl/trg_ingress.sv",
+  "rtl/trg_merge.sv",
+  "rtl/trg_merge_queue.sv",
+  "rtl/trg_sram_256x64.sv",
+  "rtl/trg_sync.sv",
+  "rtl/trg_top.sv",
+  "rtl/trg_walker.sv",
+  "model/trg_model_pkg.sv",
+  "tb/trg_feature_engine.sv",
+  "tb/trg_order_encoder.sv",
+  "tb/trg_ahb_master.sv",
+  "tb/trg_tb.sv",
+]
+plusargs = ["+test=sweep +cluster=0", "+test=sweep +cluster=1", "+test=sweep +cluster=2", "+test=sweep +cluster=3"]

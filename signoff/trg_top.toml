@@ -87,3 +87,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Rule-entry sweep, one cluster a run. The design's bench already has the twelve runs that sign-off allows, and
+# the sweep's 176,000 clk cycles of table writes would take it past its 40 s.
+[[extra_bench]]
+top = "trg_tb"
+files = [
+  "model/trg_model_pkg.sv",
+  "tb/trg_feature_engine.sv",
+  "tb/trg_order_encoder.sv",
+  "tb/trg_ahb_master.sv",
+  "tb/trg_tb.sv",
+]
+plusargs = ["+test=sweep +cluster=0", "+test=sweep +cluster=1", "+test=sweep +cluster=2", "+test=sweep +cluster=3"]
