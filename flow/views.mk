@@ -178,3 +178,59 @@ picture:
 	  [ "$$(stat -c %Y $(PICTURE_STAMP) 2>/dev/null)" = "$$before" ] || { echo "FAIL  picture: the top was rebuilt while it was drawn"; rm -f $(PICTURE).part; exit 1; }
 	@mv $(PICTURE).part $(PICTURE)
 	@echo "picture: $(PICTURE), $$(stat -c %s $(PICTURE)) bytes"
+
+# Port timing of the top's timing models against flat timing of the same routed levels, taken from one
+# revision's views. Each mode and corner is timed in a session of its own on each side, two at a time.
+TIMING_REVISION ?= base
+TIMING_MODEL := $(VIEWS)/work/$(TIMING_REVISION)/timing_model
+TIMING_VIEWS = $(VIEWS)/$(TIMING_REVISION)
+TIMING_NETLISTS = $(foreach level,$(VIEW_LEVELS),$(TIMING_VIEWS)/$(level)/$(level).v)
+TIMING_SPEFS = - $(TIMING_VIEWS)/trg_top/trg_top.spef u_dispatch $(TIMING_VIEWS)/trg_dispatch/trg_dispatch.spef \
+  $(foreach index,0 1 2 3,u_cluster_$(index) $(TIMING_VIEWS)/trg_cluster/trg_cluster.spef)
+timing_report = $(TIMING_MODEL)/$(1)-$(2)-$(3).txt
+
+define port_timing_rule
+$(call timing_report,$(1),$(2),$(3)): scripts/port_timing.tcl $(TIMING_VIEWS)/trg_top/trg_top.$(2).sdc \
+    $(if $(filter model,$(1)),$(TIMING_VIEWS)/trg_top/$(call corner_lib_name,trg_top,$(3)) $(TIMING_VIEWS)/trg_top/trg_top.v, \
+      $(TIMING_NETLISTS) $(filter-out - u_%,$(TIMING_SPEFS)))
+	@mkdir -p $(TIMING_MODEL)/$(1)-$(2)-$(3)
+	@echo "timing_model: $(1) $(2) $(3)"
+	@SIDE=$(1) MODE=$(2) CORNER=$(CORNER_TAG_$(3)) SDC=$(TIMING_VIEWS)/trg_top/trg_top.$(2).sdc \
+	  MODEL_LIB=$(TIMING_VIEWS)/trg_top/$(call corner_lib_name,trg_top,$(3)) TOP_NETLIST=$(TIMING_VIEWS)/trg_top/trg_top.v \
+	  NETLISTS="$(TIMING_NETLISTS)" SPEFS="$(TIMING_SPEFS)" REPORT_DIR=$(TIMING_MODEL)/$(1)-$(2)-$(3) REPORT=$$@.part \
+	  $(PNR_CMD) -threads 2 scripts/port_timing.tcl > $(TIMING_MODEL)/$(1)-$(2)-$(3)/port_timing.log 2>&1 || \
+	  { tail -5 $(TIMING_MODEL)/$(1)-$(2)-$(3)/port_timing.log; rm -f $$@.part; exit 1; }
+	@mv $$@.part $$@
+endef
+$(foreach side,model flat,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call port_timing_rule,$(side),$(mode),$(corner))))))
+
+TIMING_REPORTS = $(foreach side,model flat,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(call timing_report,$(side),$(mode),$(corner)))))
+
+.PHONY: check-timing-model
+check-timing-model:
+	@$(MAKE) --no-print-directory -j2 $(TIMING_REPORTS)
+	@$(PYTHON) scripts/compare_timing_model.py --out $(TIMING_MODEL)/comparison.txt \
+	  --runs $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    $(mode):$(corner):$(call timing_report,model,$(mode),$(corner)):$(call timing_report,flat,$(mode),$(corner)))) \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(mode):$(TIMING_VIEWS)/trg_top/trg_top.$(mode).sdc)
+
+# Reports without the scan ports, and a report that does not exist
+TIMING_BAD := $(BUILD)/checks/timing_model_bad_input
+checks-bad-input: check-timing-model-bad-input
+
+.PHONY: check-timing-model-bad-input
+check-timing-model-bad-input:
+	@mkdir -p $(TIMING_BAD)
+	@printf '%s\n' "ev_valid input setup 390.5 1048.1 657.6 u_model/ev_valid" "fire_valid output setup 662.3 562.0 -100.3 u_model/fire_valid" \
+	  "hsel input setup 1005.8 2187.3 1181.5 u_model/hsel" "rst_n input setup - - - -" > $(TIMING_BAD)/no_scan.txt
+	@if $(PYTHON) scripts/compare_timing_model.py --runs func:slow:$(TIMING_BAD)/no_scan.txt:$(TIMING_BAD)/no_scan.txt \
+	    --sdc func:constraints/trg_top.func.sdc --out $(TIMING_BAD)/comparison.txt > $(TIMING_BAD)/no_scan.log 2>&1; then \
+	  echo "FAIL  timing_model passed reports without the scan ports"; exit 1; fi
+	@grep -E "^FAIL  timing_model: no port of the scan group" $(TIMING_BAD)/no_scan.log
+	@if $(PYTHON) scripts/compare_timing_model.py --runs func:slow:$(TIMING_BAD)/none.txt:$(TIMING_BAD)/no_scan.txt \
+	    --sdc func:constraints/trg_top.func.sdc --out $(TIMING_BAD)/comparison.txt > $(TIMING_BAD)/none.log 2>&1; then \
+	  echo "FAIL  timing_model passed a report that does not exist"; exit 1; fi
+	@grep -E "^FAIL  timing_model: no report .*none.txt" $(TIMING_BAD)/none.log
+	@echo "pass  timing_model fails on reports without a group's ports and on a missing report"
