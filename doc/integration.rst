@@ -1,0 +1,310 @@
+Integration notes
+=================
+
+Bradawl-TRG is delivered as one hard block, ``trg_top``, of 620.19 x 372.60 um in ASAP7. It takes events
+from the feature engine on its west edge, sends fire handles to the order encoder from its fire port,
+and is programmed over AHB-Lite from its south edge. Inside it are the dispatch partition and four copies
+of the cluster partition, each a hardened block of its own, and the top's own logic in the channels
+between them. It runs its core at 1.05 GHz on ``clk`` and its register interface at 400 MHz on ``hclk``.
+
+Every figure below names the run that made it. A run named by a commit was built from that commit, and
+the views of both revisions were collected from the layouts of commit a9cf530.
+
+Revisions
+---------
+
+Two revisions of the block are handed off. They share the RTL frozen at commit b3f2569, the outline, the
+partitions, the clock tree and every pin but those of the fire link.
+
+=============  ==============================================================  ==============================
+Revision       What it is                                                      Views
+=============  ==============================================================  ==============================
+base           the block as built at commit a9cf530: partitions at 23:06 and   ``build/views/base/``
+               the top at 23:10 (top stamp 7a87af21)
+late change    an ECO on the base's routed top: the fire link's pins move to   ``build/views/eco/``
+               the north edge at its east end, with their port registers and
+               the cells between pin and register, and paths are repaired
+               in place. Top built at 23:43 (stamp 54566d11), partitions as
+               the base
+=============  ==============================================================  ==============================
+
+The late change follows two changes outside the block. The feature engine no longer registers its
+outputs, so events arrive later, and the order encoder moves north, so the fire link's budgets grow
+(section Port budgets). You should use the late change if your floorplan puts the order encoder north
+of the block, and the base otherwise.
+
+Pins
+----
+
+Pins are on M4 and M5, with two fire pins of the base on M6. Positions are in um from the die's
+south-west corner (run record "Top timing models against flat timing", section Ports of the compared
+views). The abstract of each revision (``trg_top.lef``) holds the exact shapes.
+
+==================================  =====  =======  ==============================  ==============================
+Ports                               Edge   Layer    Base                            Late change
+==================================  =====  =======  ==============================  ==============================
+ev_valid, ev_data[63:0], ev_credit  west   M4       y 161.77 to 180.11              as the base
+fire_valid, fire_data[31:0]         east   M4, M6   y 312.68 to 316.18              north, M5, x 605.63 to 612.88
+fire_credit                         east   M6       y 312.72                        north, M5, x 613.64
+AHB-Lite, hclk, hresetn             south  M5       x 12.97 to 102.64               as the base
+rst_n, scan_en, clk                 south  M5       x 131.24, 131.53, 139.50        as the base
+scan_in[37:0], scan_out[37:0]       south  M5       x 12.88 to 608.03               as the base
+VDD, VSS                            top    M9       29 straps each, 1.6 um wide,    as the base
+                                                    21.6 um apart, full height
+==================================  =====  =======  ==============================  ==============================
+
+The block routes M1 to M7 inside its outline and blocks every layer up to M9 in its abstract, so a chip
+route may not cross it. Its supply straps on M9 take the chip's bumps directly.
+
+Port budgets
+------------
+
+The block is timed against these port delays. An input delay is the time after the clock edge at which
+your data reach the pin, and an output delay the time that your side needs before the next edge. Every
+minimum delay is 0 ps. The budgets count from the mean clock arrival at the block's registers (section
+Clocks), and each input is driven by a ``BUFx4_ASAP7_75t_R`` in the constraints.
+
+=============================================  =====  ================  ================  =====
+Ports                                          Clock  Base, in / out    Late change       Load
+=============================================  =====  ================  ================  =====
+ev_valid, ev_data in, ev_credit out            clk    380 / 380 ps      495 / 380 ps      5 fF
+fire_credit in, fire_valid, fire_data out      clk    360 / 360 ps      475 / 475 ps      5 fF
+AHB-Lite requests in, responses out            hclk   1.0 / 1.0 ns      as the base       10 fF
+scan_en, scan_in[36:0] in, scan_out[36:0] out  clk    380 / 380 ps      as the base       10 fF
+scan_in[37] in, scan_out[37] out               hclk   380 / 380 ps      as the base       10 fF
+every port in scan shift                       own    2.0 / 2.0 ns      as the base       10 fF
+rst_n, hresetn                                 none   asynchronous      as the base
+=============================================  =====  ================  ================  =====
+
+In scan shift both clocks run at 10 ns and scan_en is held at 1. In the functional mode scan_en must be 0.
+
+Measured on the flat block with each level's extracted parasitics, the base keeps +259.9 ps of setup
+slack on ev_credit and +322.2 ps on the fire outputs at SS, and the late change +73.6 ps on the event
+inputs, +48.5 ps on fire_credit and +78.8 ps on the fire outputs against its larger budgets (run record
+"Top timing models against flat timing", layouts of a9cf530).
+
+Clocks
+------
+
+=====  =================  ============  =================  ================  ==========
+Clock  Functional period  Shift period  Setup uncertainty  Hold uncertainty  Pin
+=====  =================  ============  =================  ================  ==========
+clk    952 ps (1.05 GHz)  10 ns         30 ps              10 ps             south edge
+hclk   2.5 ns (400 MHz)   10 ns         30 ps              10 ps             south edge
+=====  =================  ============  =================  ================  ==========
+
+clk and hclk are asynchronous to each other. Every crossing between them is inside the block and is
+synchronized there, so you need not relate them.
+
+The block's own clock tree runs from the clk pin to every register and SRAM, through the partitions. The
+port budgets assume that the feature engine's and the order encoder's port registers are clocked at the
+block's mean register arrival, so your chip's tree must deliver their clock that long after it delivers
+the block's clk pin. The insertion delay from the clk pin at the slow corner (SS, 0.63 V, 100 C) and the
+fast corner (FF, 0.77 V, 25 C):
+
+===============================================  ==================  ==================  =============
+Figure                                           SS                  FF                  Run
+===============================================  ==================  ==================  =============
+latest register or SRAM, and skew                501.9 ps, 61.6 ps   327.7 ps, 50.4 ps   0100153
+the same, on the layouts of the whole sign-off   487.5 ps, 53.0 ps   319.4 ps, 48.9 ps   483ae9a
+the top's own 1,508 registers                    440.3 to 454.4 ps                       0100153
+clusters' registers                              454.6 to 501.9 ps                       0100153
+reference register of the port budgets, late     471.0 ps            297.9 ps            a9cf530
+and early, with the 5% derate                    and 406.2 ps        and 258.4 ps
+late change                                      not yet measured    not yet measured
+===============================================  ==================  ==================  =============
+
+The rows of run 0100153 are from the run record "Flat timing and clock tree of the routed block" and from
+Project checks, section Results. The row of 483ae9a is from "Whole sign-off of every level", and the
+reference register's arrival from "Top timing models against flat timing". The limits are 640 ps of
+insertion and 120 ps of skew. The late change keeps the base's clock tree, but its figures stand here only
+once its own run has measured them.
+
+The hclk tree is small: its reference register is reached 89.0 ps after the hclk pin at SS (a9cf530).
+
+Resets
+------
+
+rst_n resets the core and hresetn the AHB-Lite slave. Both are asynchronous, active low, and enter a
+two-stage synchronizer of their own domain inside the block. The constraints bound each from its pin to
+the synchronizer's first stage at 952 ps and drop its hold check, so you need not time them beyond that
+bound.
+
+Hold rst_n low for at least two clk periods and hresetn for at least two hclk periods. The core then
+leaves reset as follows, with edge 0 the first rising edge of clk at which rst_n is sampled high:
+
+===========  ======================================================================
+clk edge     What happens
+===========  ======================================================================
+0 to 15      ev_valid and fire_credit are ignored
+16           the core reset has ended, and ev_valid and fire_credit are taken from here
+18 to 33     ev_credit is high at each edge, returning the 16 event credits
+===========  ======================================================================
+
+Because rst_n is asynchronous, edge 0 can fall one period later than the edge that follows its rise. The
+feature engine and the order encoder share rst_n with the block, so each must send its first event or
+fire credit no earlier than edge 18. The block holds its core reset for at least 13 clk periods (12.4 ns)
+after it sees rst_n low, so a short pulse also reaches the hclk domain. A core register transfer on
+AHB-Lite ends with ERROR until the hclk domain sees the core out of reset, at most 8 hclk periods after
+edge 16. After hresetn rises, the slave holds hreadyout low in the data phase of the first transfer until
+its own reset has ended, at most three hclk periods.
+
+Link credits after reset
+------------------------
+
+Both links are plain credit links: the sender sends one word for each credit it holds.
+
+- Event link: the feature engine holds no credit after a reset and gains one at each edge at which
+  ev_credit is high. The block returns the 16 ingress slots at edges 18 to 33, and one more for every
+  event it takes afterwards, so the feature engine never holds more than 16.
+- Fire link: the block holds no fire credit after a reset and gains one at each edge from edge 16 on at
+  which fire_credit is high. The order encoder may give at most 255 credits beyond the fires it has
+  received. Fires wait while the block holds no credit, and none is dropped.
+
+A core reset empties every queue and loses the events and fires in flight, and both credit counts start
+again as above. An AHB-Lite reset alone leaves both links running.
+
+AHB-Lite
+--------
+
+The slave takes a transfer when hsel, hready and ``htrans[1]`` are high at an edge of hclk. It takes only
+32-bit transfers at word-aligned addresses. Any other size or alignment, an address outside the map and a
+write to a read-only register end with a two-cycle ERROR. Registers in the fabric domain answer with no
+wait state. A transfer to a register in the core domain holds hreadyout low for a few hclk cycles while the
+core answers. The block decodes a 4 KiB window (haddr[11:0]).
+
+==============  ==========  ======  ======  ===========================================================
+Address         Register    Access  Domain  Contents
+==============  ==========  ======  ======  ===========================================================
+0x000           ID          RO      fabric  0x54524701
+0x004           CONTROL     RW      core    bit 0 ENABLE
+0x008           STATUS      RO      core    bit 0 ENABLED, bit 1 IDLE, bit 2 SWEEPING, bit 3 PENDING
+0x00C           EVENTS      RO      core    events taken, dropped ones included
+0x010           DROPPED     RO      core    events dropped for a feature number of 1024 or more
+0x014           FIRES       RO      core    fire handles sent
+0x018           CREDITS     RO      core    bits 7:0 fire credits held
+0x020 to 0x02C  DATA0 to 3  RW      fabric  staging words of a table write
+0x030           TABLE       WO      core    starts a table write from DATA0 to DATA3
+==============  ==========  ======  ======  ===========================================================
+
+The tables are written only while the block is disabled and idle. The field layout of TABLE and of each
+table entry is given in the interface specification (Bradawl-TRG interface, sections Tables and AHB-Lite
+slave).
+
+Scan
+----
+
+The block has 38 scan chains, with 78,773 scan flops in all and 2,327 in the longest (run 0100153, project
+checks' results). Each chain has its own scan_in and scan_out bit. Chains 0 to 36 are clocked by clk and
+chain 37 by hclk, and scan_en selects every flop's scan input. A chip's scan controller shifts at 10 ns on
+both clocks (section Port budgets).
+
+========  ==========================  =====  ======================================================
+Chains    Level                       Clock  scan_in and scan_out pins on the south edge
+========  ==========================  =====  ======================================================
+0 to 7    cluster 0                   clk    in: spine channel, out: column channel
+8 to 15   cluster 1                   clk    in: column channel, out: east strip
+16 to 23  cluster 2                   clk    in: spine channel, out: column channel
+24 to 31  cluster 3                   clk    in: column channel, out: east strip
+32, 33    dispatch                    clk    under the dispatch
+34        top, first core chain       clk    under the dispatch
+35        top, merge queues           clk    column channel
+36        top, fire port              clk    east strip
+37        top, AHB-Lite slave         hclk   under the dispatch
+========  ==========================  =====  ======================================================
+
+The spine channel lies at x 133.5 to 145.4 um, the column channel at x 369.3 to 381.2 um and the east
+strip from x 605.1 um (Floorplan, section Top). scan_en is on the south edge at x 131.53 um.
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS, on the M9 straps listed under Pins. Sign-off feeds it
+from 144 bumps of each net, 16 x 9 over the die, 16 um wide and 40 um apart, with the VSS bumps half a
+pitch off the VDD bumps in both directions (``signoff/trg_top.bumps.toml``, written by ``make bumps`` at
+commit 483ae9a). Place your bumps on the same straps at the same pitch or finer.
+
+The currents below are sign-off's power divided by 0.70 V, the supply to which sign-off's drop figures
+refer (its 33.7 mV is 4.81%). Each rail, VDD and VSS, carries the same current.
+
+==========================  ===========  ============  ===================================================
+Part                        Power        Current       Run
+==========================  ===========  ============  ===================================================
+the whole block             525.9 mW     751 mA        the top's whole sign-off (d445e86, layout 483ae9a)
+one cluster                 103.3 mW     148 mA        the cluster's whole sign-off (b3f2569)
+the dispatch                108.7 mW     155 mA        the dispatch's whole sign-off (b3f2569)
+the top's own logic         4.0 mW       6 mA          the block less four clusters and the dispatch
+one bump, shared evenly     5.2 mA                     751 mA over 144 bumps
+==========================  ===========  ============  ===================================================
+
+The SRAMs draw almost all of it. Static drop inside the partitions is 0.36% (cluster) and 0.52%
+(dispatch) against their 1.0% (b3f2569). In the top's grid it is 1.07% on VDD and 0.91% on VSS against its 2.0%,
+solved with each partition's current spread over its supply pins (project checks, section Top grid drop,
+483ae9a). Sign-off's own check of the top reads 4.81% and 4.35% and stays open (section Open items).
+
+Views
+-----
+
+``make views`` collects the base revision into ``build/views/base/`` and ``make views-eco`` the late
+change into ``build/views/eco/``. Each revision has a folder for each level, with the same file names in
+both revisions, so that you can swap one revision for the other by its folder. The late change's
+partitions are copies of the base's. ``make views-eco`` fails, naming each missing file, until the late
+change is built.
+
+==========================  ==========================================================================
+File in ``LEVEL/``          Contents
+==========================  ==========================================================================
+``LEVEL.gds``               the merged layout, with the partitions inside the top
+``LEVEL.lef``               the abstract: outline, pins and blocked layers
+``LEVEL.lib``               the timing model at SS
+``LEVEL_typical.lib``       the timing model at the typical corner
+``LEVEL_fast.lib``          the timing model at FF
+``LEVEL.v``                 the final netlist, without filler, tap and decap cells
+``LEVEL.spef``              the parasitics extracted from the routed level
+``LEVEL.func.sdc``          the functional constraints
+``LEVEL.shift.sdc``         the scan shift constraints
+``LEVEL.signoff.json``      the level's sign-off report
+``LEVEL.signoff.txt``       a summary of the report, and whether the run read the files of these views
+``sources.txt``             the build file and stamp that each view was copied from
+==========================  ==========================================================================
+
+Each timing model is written in a session of its own with only its own corner loaded. The top's SDC
+files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for their port delays, so a tool
+that reads them needs that file too. The SPEF is one extraction with the platform's single RC corner and
+serves every timing corner.
+
+Note the following when you time the block by its model instead of its netlist:
+
+- Derate the model's delay arcs with the block's 5% on-chip variation (``set_timing_derate
+  -cell_delay``), and leave its setup and hold arcs alone: they already hold it. With that, the models
+  agree with flat timing within -0.9 to +4.8 ps at every port, both modes and all corners, in both
+  revisions (run record "Top timing models against flat timing").
+- The model has no registers, so the block's own constraints count its port delays from the clock pin
+  instead of the mean register arrival, 471.0 ps earlier at SS (section Clocks). Give the port delays
+  from your partner registers' clock in your own constraints.
+- The models leave out the exceptions given with ``-through`` or ``-to``, so rst_n and hresetn have no
+  timing arc. Bound them to 952 ps yourself if your flow needs them timed.
+
+The SRAM cells in the GDS are empty, because the kit's SRAMs are abstracts only (``fakeram_256x128``,
+``fakeram_256x64`` and ``fakeram7_64x28``). Your chip's GDS must supply their layout.
+
+Open items
+----------
+
+These items are open in ``signoff/pending`` for the base's top:
+
+- DRC: 39,136 markers of rule M4.W.3 on the M4 pads of the partition grid's M4 to M5 vias over the SRAMs'
+  supply bars (whole sign-off of d445e86). Commit a9cf530 gives those straps the kit's M4 to M5 via, and
+  no DRC of the top on it has been recorded yet.
+- IR drop of the top, VDD and VSS: sign-off draws each partition's whole current at one node at its centre
+  and reads 4.81% and 4.35% against 2.0%. It is listed as a tool item, and the top grid drop above stands
+  in for it.
+
+Also open:
+
+- The sign-off reports in the views predate the layouts of a9cf530, and the summary beside each report
+  says which files differ. The cluster's report is missing while its sign-off runs again, and the late
+  change has no sign-off report yet, so both ``make views`` and ``make views-eco`` fail on them.
+- The late change's clock insertion, skew and flat timing are not yet measured by its own run.
+- The top's equivalence proof treats the reference's undefined values as don't care (a read past the
+  seven entries of each merge queue's store, which the pointer never reaches).
