@@ -353,3 +353,4 @@ include checks.mk
 include flow/views.mk
 include flow/issue_paths.mk
 include tb/bench.mk
+include flow/eco.mk
