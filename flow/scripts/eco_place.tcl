@@ -84,6 +84,7 @@ foreach row $rows {
 }
 set moved {}
 set origins [dict create]
+set targets [dict create]
 foreach port [get_ports fire_*] {
   set bterm [$eco_block findBTerm [get_full_name $port]]
   set box [$bterm getBBox]
@@ -91,8 +92,13 @@ foreach port [get_ports fire_*] {
   set y $top_row
   set chain [port_chain $bterm]
 
-  # Let the cells between pin and register into the register's region, which holds out other cells
-  set group [[lindex $chain end] getGroup]
+  # Let the chain's other cells into the register's region, which holds out cells outside its group
+  set group NULL
+  foreach inst $chain {
+    if { [[$inst getMaster] isSequential] } {
+      set group [$inst getGroup]
+    }
+  }
   foreach inst $chain {
     if { $group ne "NULL" && [$inst getGroup] eq "NULL" } {
       $group addInst $inst
@@ -100,7 +106,8 @@ foreach port [get_ports fire_*] {
   }
   foreach inst $chain {
     dict set origins [$inst getName] [$inst getLocation]
-    $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
+    dict set targets [$inst getName] [list [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y]
+    $inst setLocation {*}[dict get $targets [$inst getName]]
     $inst setPlacementStatus PLACED
     lappend moved $inst
     set y [expr { $y - $row_height }]
@@ -119,6 +126,12 @@ foreach inst $moved {
   lassign [$inst getLocation] x y
   set distance [expr { $distance + abs($x - $old_x) + abs($y - $old_y) }]
   eco_touch [eco_signal_nets $inst]
+
+  # Fail on a cell that the legalizer put far from its pin, as it does with a cell kept out of a region
+  lassign [dict get $targets [$inst getName]] target_x target_y
+  if { abs($x - $target_x) + abs($y - $target_y) > 10 * $eco_dbu } {
+    utl::error FLW 973 "eco_place: [$inst getName] ended [format %.1f [expr { double(abs($x - $target_x) + abs($y - $target_y)) / $eco_dbu }]] um from its place under the pin"
+  }
 }
 puts "eco_place: [llength $moved] cells moved, $registers of them registers, [format %.0f [expr { double($distance) / $eco_dbu }]] um in all"
 foreach inst $moved {
