@@ -162,13 +162,31 @@ exceptions are gone the models leave both resets untimed, where flat timing hold
 their synchronizers (required 888.0 ps at SS). The other four bound paths between registers of the two
 clock domains, which a model does not contain, so nothing at its ports changes.
 
+The same comparison in sta
+--------------------------
+
+Both sides ran in the place-and-route tool's timer, which times the flat block in half a minute. The
+functional mode at SS was run again with the same script in sta, the flat timing check's timer (1,309 s
+for the flat side). There the models' own figures agree within -8.0 to +2.7 ps at the group's worst and
+within -17.7 to +13.8 ps port by port. Of 522 checks, 29 differ by more than 5 ps, all of them at AHB-Lite
+ports (``hrdata``, ``hreadyout``, ``hwdata`` and ``hready``), and in each the model is the more cautious
+side: an output arrives earlier for hold, an input is required later for hold or earlier for setup.
+
+.. code-block:: text
+
+   port          check  model (sta)  flat (sta)  flat (place-and-route timer)
+   hrdata[16]    hold   340.3        358.0       340.3       arrival
+   hwdata[25]    hold   -25.0        -38.8       -23.9       required
+
+The two timers differ on the flat block itself. sta's required time at every clk output is 52.7 ps later
+for setup and 52.7 ps earlier for hold than the place-and-route timer's (``ev_credit``: 1016.5 against
+963.8 ps, and 413.4 against 466.1 ps), which gives sta's flat timing 52.7 ps more slack at those ports.
+sta also puts the event inputs' required time 9.0 ps earlier. Why the output budgets differ was not
+examined. The likely cause is the credit for the clock path that the launching register shares with the
+reference register, which one timer takes and the other does not.
+
 Not checked
 -----------
 
-- Both sides ran in the place-and-route tool's timer, which takes half a minute for the flat block where
-  sta, the flat timing check's timer, takes several. The two timers place the input ports' driving cell
-  delay differently: sta's model session put the event inputs' required time 9.6 ps earlier and their
-  arrival 4.2 ps earlier than the place-and-route timer's (func, SS). The comparison was not repeated in
-  sta on the flat side.
 - Clock pins were not compared: the models' clock tree arcs are used, not checked.
 - One extraction serves every corner, as in the flat timing check.
