@@ -278,7 +278,8 @@ Note the following when you time the block by its model instead of its netlist:
 - Derate the model's delay arcs with the block's 5% on-chip variation (``set_timing_derate
   -cell_delay``), and leave its setup and hold arcs alone: they already hold it. With that, the models
   agree with flat timing within -0.9 to +4.8 ps at every port, both modes and all corners, in both
-  revisions (run record "Top timing models against flat timing").
+  revisions. In sta a few AHB-Lite ports differ by up to 17.7 ps, with the model the more cautious side
+  (run record "Top timing models against flat timing").
 - The model has no registers, so the block's own constraints count its port delays from the clock pin
   instead of the mean register arrival, 471.0 ps earlier at SS (section Clocks). Give the port delays
   from your partner registers' clock in your own constraints.
