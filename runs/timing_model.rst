@@ -98,29 +98,30 @@ through the chip's own tree, so port delays there count from their clock and the
 Late change
 -----------
 
-The late change's views (``make views-eco``: its top built at 23:43 from the base top, stamp 54566d11,
+The late change's views (``make views-eco``: its top built at 00:11 from the base top, stamp 6e494eeb,
 with the base's partitions) were compared the same way with ``make check-timing-model
-TIMING_REVISION=eco``. Its models agree as closely, within -0.9 to +4.8 ps port by port. Its own
+TIMING_REVISION=eco``. Its models agree as closely, within -0.7 to +4.8 ps port by port. Its own
 constraints give the event inputs 495 ps and the fire link 475 ps, and its flat timing reads:
 
 ===========  ===  =====  ================  ================  ==================
 Group        Dir  Check  Arrival, flat     Required, flat    Slack, flat
 ===========  ===  =====  ================  ================  ==================
-ev_*         in   setup  977.0             1048.3            +73.6 (SS)
-fire_*       in   setup  948.3             996.8             +48.5 (SS)
-fire_*       out  setup  800.8             879.5             +78.8 (SS)
-fire_*       in   hold   257.8             200.1             +57.7 (FF)
-fire_*       out  hold   376.1             299.6             +76.5 (FF)
+ev_*         in   setup  976.4             1048.3            +74.1 (SS)
+fire_*       in   setup  948.2             996.6             +48.4 (SS)
+fire_*       out  setup  735.4             868.9             +133.5 (SS)
+fire_*       in   hold   259.3             204.0             +55.3 (FF)
+fire_*       out  hold   359.7             298.2             +61.4 (FF)
 ===========  ===  =====  ================  ================  ==================
 
-An earlier build of the late change (23:28) gave fire outputs whose model and flat arrivals lay up to
-74.7 ps apart (``fire_data[12]``, SS). The build of 23:43 replaced it before the cause was examined.
+Two earlier builds of the late change were compared as well. The build of 23:28 gave fire outputs whose
+model and flat arrivals lay up to 74.7 ps apart (``fire_data[12]``, SS), and the build of 23:43 agreed
+within -0.9 to +4.8 ps. The cause of the first was not examined.
 
 Ports of the compared views
 ---------------------------
 
 The pins of the two revisions' tops, from their final DEF and abstract (base stamp 7a87af21, late change
-54566d11), with x and y in um from the die's south-west corner:
+6e494eeb), with x and y in um from the die's south-west corner:
 
 ==================================  =====  =======  ==============================  ==============================
 Ports                               Edge   Layer    Base                            Late change
