@@ -24,7 +24,7 @@ base           the block as built at commit a9cf530: partitions at 23:06 and   `
 late change    an ECO on the base's routed top: the fire link's pins move to   ``build/views/eco/``
                the north edge at its east end, with their port registers and
                the cells between pin and register, and paths are repaired
-               in place. Top built at 23:43 (stamp 54566d11), partitions as
+               in place. Top built at 00:11 (stamp 6e494eeb), partitions as
                the base
 =============  ==============================================================  ==============================
 
@@ -79,8 +79,8 @@ rst_n, hresetn                                 none   asynchronous      as the b
 In scan shift both clocks run at 10 ns and scan_en is held at 1. In the functional mode scan_en must be 0.
 
 Measured on the flat block with each level's extracted parasitics, the base keeps +259.9 ps of setup
-slack on ev_credit and +322.2 ps on the fire outputs at SS, and the late change +73.6 ps on the event
-inputs, +48.5 ps on fire_credit and +78.8 ps on the fire outputs against its larger budgets (run record
+slack on ev_credit and +322.2 ps on the fire outputs at SS, and the late change +74.1 ps on the event
+inputs, +48.4 ps on fire_credit and +133.5 ps on the fire outputs against its larger budgets (run record
 "Top timing models against flat timing", layouts of a9cf530).
 
 Clocks
@@ -277,7 +277,7 @@ Note the following when you time the block by its model instead of its netlist:
 
 - Derate the model's delay arcs with the block's 5% on-chip variation (``set_timing_derate
   -cell_delay``), and leave its setup and hold arcs alone: they already hold it. With that, the models
-  agree with flat timing within -0.9 to +4.8 ps at every port, both modes and all corners, in both
+  agree with flat timing within -0.7 to +4.8 ps at every port, both modes and all corners, in both
   revisions. In sta a few AHB-Lite ports differ by up to 17.7 ps, with the model the more cautious side
   (run record "Top timing models against flat timing").
 - The model has no registers, so the block's own constraints count its port delays from the clock pin
@@ -303,9 +303,10 @@ These items are open in ``signoff/pending`` for the base's top:
 
 Also open:
 
-- The sign-off reports in the views predate the layouts of a9cf530, and the summary beside each report
-  says which files differ. The cluster's report is missing while its sign-off runs again, and the late
-  change has no sign-off report yet, so both ``make views`` and ``make views-eco`` fail on them.
+- The dispatch's and the top's sign-off reports in the views predate the layouts of a9cf530, and the
+  summary beside each report says which files differ. The cluster's whole sign-off of 00:23 read the
+  views' files and ends with SIGNOFF PASS. The late change has no sign-off report yet, so ``make
+  views-eco`` fails on it.
 - The late change's clock insertion, skew and flat timing are not yet measured by its own run.
 - The top's equivalence proof treats the reference's undefined values as don't care (a read past the
   seven entries of each merge queue's store, which the pointer never reaches).
