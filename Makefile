@@ -300,11 +300,13 @@ bumps: final-trg_top
 	  > signoff/trg_top.bumps.toml
 
 # Sign-off of every level, one whole run at a time and the partitions first, since the top reads their
-# power from their runs; then the project's own checks of what sign-off does not measure
+# power from their runs; then the hand-off views, which carry each level's report, and the project's own
+# checks of what sign-off does not measure
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-levels project-checks
-signoff: final views
+signoff: final
 	$(MAKE) --no-print-directory signoff-levels
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory project-checks
 
 signoff-levels:
