@@ -267,14 +267,6 @@ equiv-x-bad-input:
 equiv-x-case:
 	$(call equiv_x_check,trg_top,$(EQUIV_BAD_LOGS)/x/findings.txt)
 
-# Picture of the routed top for the README, from the merged GDS so that the partitions' wires show
-KLAYOUT ?= klayout
-IMAGE_LAYERS := 40 50 60 70
-doc/images/trg_top.png: final-trg_top flow/scripts/gds_image.py
-	@mkdir -p doc/images
-	$(KLAYOUT) -zz -r flow/scripts/gds_image.py -rd gds=$(BUILD)/trg_top/final/trg_top.gds -rd image=$@ \
-	  -rd width=900 -rd layers="$(IMAGE_LAYERS)" > $(BUILD)/trg_top/doc_image.log 2>&1
-
 # Floorplan and scan targets of every placed level
 check-floorplan:
 	@status=0; for level in $(LEVELS); do \

@@ -36,13 +36,15 @@ Target                      Result under ``build/LEVEL/``
 ``early-LEVEL``             ``signoff run --early`` on the placed DEF
 ``check-floorplan``         every level's floorplan and placed DEF held to ``doc/floorplan.rst``
 ``ci-flow``                 the flow of every level to the GDS, its checks and its equivalence
-``doc/images/trg_top.png`` a picture of the routed top, drawn from its merged GDS with every partition
-``views``                   ``build/views/LEVEL/``: the hand-off views of every level (section Hand-off
-                            views)
+``picture``                 ``doc/images/trg_top_routed.png``: the routed top with its partitions, SRAMs,
+                            channels and its own signal and clock wires, without the supply grid
+``views``                   ``build/views/base/LEVEL/``: the hand-off views of every level (section
+                            Hand-off views); ``views-eco`` the same of the late change in
+                            ``build/views/eco/``
 ``bumps``                   ``signoff/trg_top.bumps.toml``: the top's bump sources, 40 um apart, from its
                             routed M9 straps
-``signoff``                 every level built to its views, the whole sign-off of each level one after
-                            another with ``--record``, then the project's checks
+``signoff``                 every level built, the whole sign-off of each level one after another with
+                            ``--record``, then the hand-off views and the project's checks
 ========================== ===========================================================================
 
 The flow's working folders are ``build/LEVEL/orfs``. Every stage keeps its database there, and the
@@ -150,13 +152,15 @@ degrees (``tests/cases/check_floorplan/sram_r90.def``).
 Hand-off views
 --------------
 
-``make views`` collects what an integrator needs of each level into ``build/views/LEVEL/``. The files come
+``make views`` collects what an integrator needs of each level into ``build/views/base/LEVEL/``, with the
+level's sign-off report, and ``make views-eco`` does the same for the late change in ``build/views/eco/``.
+The files come
 from the final stage of every level, and a partition's abstract and Liberty views from its ``abstract``
 target. The top's abstract and timing models are written from its routed database, each in a session of its
 own. The target ends with ``make check-views``, which fails when any expected file is missing or empty.
 
 =================================  ==================================================================
-File in ``build/views/LEVEL/``     Contents
+File in ``REV/LEVEL/``            Contents
 =================================  ==================================================================
 ``LEVEL.gds``                      the merged layout, with the cells, SRAMs and, at the top, every
                                    partition
