@@ -126,7 +126,7 @@ check-eco:
 	$(ECO_CHECK) --work $(ECO)/check/eco $(ECO_CHECK_LEVELS)
 
 # One clock buffer moved and one register hung on another clock net in a copy of the base's top
-ECO_BAD := $(BUILD)/checks/check_eco_bad_input
+ECO_BAD = $(ECO)/check/bad_input
 
 check-eco-bad-input:
 	@mkdir -p $(ECO_BAD)
@@ -141,7 +141,7 @@ check-eco-bad-input:
 
 # Flat timing and the clock tree of the revision, the partitions as in the base, with the constraints of
 # ECO_CHECK_SDC. ECO_CHECK_AT=start runs them on the base's top as the revision started from it.
-ECO_CHECKS = $(BUILD)/eco_checks/$(ECO_CHECK_AT)_$(ECO_CHECK_SDC)
+ECO_CHECKS = $(ECO)/check/levels_$(ECO_CHECK_AT)_$(ECO_CHECK_SDC)
 ECO_COPIES = $(ECO_CHECKS)/levels
 ECO_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(ECO_COPIES)/$(level).final.v)
 ECO_SPEFS = - $(ECO_COPIES)/trg_top.final.spef u_dispatch $(ECO_COPIES)/trg_dispatch.final.spef \
