@@ -141,6 +141,6 @@ Not run or open
 - The whole sign-off of the revision, and with it drc, lvs, power, ir, macros, grid, corners, parasitics,
   the logic checks (size, equiv, rtl, structure, crossings), gatesim, coverage, mutants, levels and record.
   ``make signoff-trg_top_eco`` runs it once the base top's own run has passed.
-- The revision's hand-off views are not written.
+- The revision's hand-off views come from ``make views-eco``, which this record does not cover.
 - Continuous integration does not run ``check-eco-bad-input`` or ``equiv-trg_top_eco-bad-input`` yet.
 - The top's own clock skew at FF, 41.9 ps against the plan's 40 ps share, stays open.
