@@ -298,16 +298,17 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-levels project-checks
 signoff: final
 	$(MAKE) --no-print-directory signoff-levels
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views views-eco
 	$(MAKE) --no-print-directory project-checks
 
 signoff-levels:
-	@status=0; for level in $(LEVELS); do \
+	@status=0; for level in $(LEVELS) trg_top_eco; do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	done; exit $$status
 
 project-checks:
-	$(MAKE) --no-print-directory -k check-floorplan checks check-four-state report-issue-paths
+	$(MAKE) --no-print-directory -k check-floorplan checks check-four-state report-issue-paths check-timing-model \
+	  check-eco check-eco-flat-timing check-eco-clock-tree equiv-trg_top_eco
 
 # Tools on this machine
 check-tools:
