@@ -43,3 +43,8 @@ Records
 - ``partition_grid.rst``: the partition grid sized again for its 1.0% share of IR drop, and the port
   buffer of ev_data[39].
 - ``signoff_whole.rst``: the whole sign-off of every level, and the project's checks on the same layouts.
+- ``mutant_survivors.rst``: the three mutant survivors caught by the partition benches and the backpressure
+  run's STATUS rounds, and sign-off's mutant check of the dispatch and the cluster with them.
+- ``rule_sweep.rst``: every rule entry written, evaluated and fired in four runs of the sweep, and why they are
+  extra benches.
+- ``merge_queue_bound.rst``: the bench assertion on the merge queues' pointers and its bad input.
