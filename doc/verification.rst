@@ -3,6 +3,8 @@ Verification
 
 The testbench ``trg_tb`` (``tb/trg_tb.sv``) drives ``trg_top`` at its pins only and checks every output against a reference model written from the interface specification. It is self-checking: each run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the reason, the test, the clk cycle and the time. The same bench runs in Verilator, which sign-off uses, and in the four-state simulator.
 
+Beside it, a bench of the cluster and one of the dispatch drive each partition at its own ports, and the same bench sweeps every rule entry in runs of its own (section Extra benches). A checker bound into the RTL holds each merge queue's pointers within its store in every run of ``make bench`` (section Merge queue bound).
+
 Testbench
 ---------
 
@@ -37,8 +39,9 @@ Event link             the feature engine never holds more than 16 credits; ev_c
 Fire link              fire_valid only while the block holds a fire credit (given at edge 16 or later); fire_data known; no more than 255 credits given
 Fires                  each fire equals the model's next fire, in event order and ascending rule number
 AHB-Lite               ERROR takes exactly two cycles; hreadyout and hresp known; no data phase longer than 200 hclk cycles; hreadyout high and hresp 0 from the third hclk edge at which hresetn is low
-End of a test          EVENTS equals the events taken, FIRES and DROPPED equal the model's, no fire is left, the feature engine holds its 16 credits again
+End of a test          EVENTS equals the events taken, FIRES and DROPPED equal the model's, no fire is left, the feature engine holds its 16 credits again; the run prints how many rule entries fired
 Throughput             the 2000 one-word events of the workload are taken at consecutive edges
+Merge queues           neither pointer of any of the four queues passes slot 6 (``make bench`` only)
 Every wait             a bound with its own message, and a watchdog of 400 us on the whole run
 =====================  ==============================================================================================
 
@@ -54,7 +57,7 @@ Run                         Content
 ``+test=latency``           single events on an idle block in cluster 0 lane 0, cluster 3 lane 9 and all four clusters; prints ``FIGURE fire_latency_cycles`` (the largest of nine)
 ``+test=shares``            16-word shares, an empty share, 16 empty words, a share that wraps through word 0, credits withheld and given with gaps, dependency words that differ only in their bank
 ``+test=rules``             two rules in each of the 40 lanes with all eight terms in both groups, set and cleared back to back, then one-word shares in consecutive cycles on the same rules, then 60 rounds in which every lane fires once; rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, 300 events back to back, then the entry checks
-``+test=backpressure``      no fire credits at all, then credits running out with ladder words queued, single credits that refill a full fire FIFO, a disable followed at once by an enable, then each cluster's issue queue filled on its own
+``+test=backpressure``      48 rounds of STATUS reads with a fire waiting for a credit, no fire credits at all, then credits running out with ladder words queued, single credits that refill a full fire FIFO, a disable followed at once by an enable, then each cluster's issue queue filled on its own
 ``+test=errors``            register map, every bus error, IDLE and BUSY transfers, an address phase under another slave's wait state, table writes to missing lanes and with high address bits, table writes while enabled, sweeping or busy, dropped events
 ``+test=core_reset``        core reset in mid-traffic, the first access after each reset, credits at edges 15 and 16, partners one edge apart, two-cycle pulses through and before waiting core transfers
 ``+test=fabric_reset``      fabric reset in mid-traffic with a core read, a disable and a threshold write cut by it, an address phase two edges into the reset, and accesses at hclk edge 0
@@ -133,20 +136,66 @@ Entry checks   Seven entries (cluster 0 lane 3 rule 61, lane 4 rule 33, lane 6 r
                the forward path. Rule 51 of cluster 0 lane 9, which differs from rule 19 only in index bit 5,
                then fires on its own while rule 19 holds a result of 1. After a new enable with rearm 255, each
                entry must not fire after 254 false evaluations and must fire after the 255th.
+Idle           With no fire credit held, an event fires once in the last of 16 words of cluster 3 and word 0     ``backpressure``
+               of the others, whose dones the merge takes first. STATUS is read back to back while the fire
+               waits, and once a read has shown the block busy, no read may show it idle before a credit is
+               given. The event moves through 24 clk offsets from a rising and from a falling edge of hclk,
+               because a false idle flag may last a single clk cycle.
 =============  ================================================================================================  ================
+
+Extra benches
+-------------
+
+Three benches run beside the twelve runs of ``design.json``, which are the most that sign-off takes. They are extra benches in the sign-off configurations (``[[extra_bench]]``), so sign-off's coverage and mutant checks run them, its bench and gate-level checks do not, and at a release they do not count.
+
+=====================  ==============================================  =========================================================
+Bench                  Runs                                            Sign-off configuration
+=====================  ==============================================  =========================================================
+``trg_tb``             ``+test=sweep +cluster=0`` to ``+cluster=3``    ``signoff/trg_top.toml``, ``signoff/trg_cluster.toml``
+``trg_cluster_tb``     one                                             ``signoff/trg_cluster.toml``
+``trg_dispatch_tb``    one                                             ``signoff/trg_dispatch.toml``
+=====================  ==============================================  =========================================================
+
+Rule-entry sweep
+^^^^^^^^^^^^^^^^
+
+``+test=sweep`` writes, evaluates and fires every rule entry of the clusters that ``+cluster`` names, or of all four without it. Word 64 + r of each cluster holds rule r in all ten lanes, and features 200 to 203 walk words 64 to 127 as four 16-word shares. Each entry uses one term, (rule + lane + cluster) mod 8, with a rising threshold of 100 b + 50 for its band b = (3 rule + 5 lane + cluster) mod 8. Eight events a feature raise the value through the bands, so each entry fires once, at the event of its own band, and an entry that reads another entry's threshold or state fires at a wrong event. Every term is then cleared and all are set at once, so every entry fires again, sixteen to a lane in one event. The model judges every fire. The run prints ``FIGURE sweep_entries_fired`` and fails unless every entry of its clusters was written and fired.
+
+A cluster's run makes 1,352 table writes in about 44,700 clk cycles (5 to 8 s). All four clusters in one run take 176,026 clk cycles, which would take the design's bench well past the 40 s of simulation that sign-off aims at, so the sweep runs one cluster a run, as an extra bench.
+
+Partition benches
+^^^^^^^^^^^^^^^^^
+
+``trg_cluster_tb`` (``tb/trg_cluster_tb.sv``) places a cluster as ``dut``, sends issue words while it holds one of the eight queue credits, and returns a record credit for each record. The reference model's cluster 0 stands for the cluster's tables and rule state. The bench sweeps all 64 rules, writes one rule in each lane with the rule's tree write between the two beats of its threshold word, runs events on all ten lanes with levels 100 to 109, a word with no entry, a two-word share with a held entry, twelve events with the record credits withheld, and events after a second core reset. It checks that:
+
+- every record equals the model's, with its fire, done mark, sequence number, lane and rule, in order,
+- idle is low in the cycle after any cycle with record_valid high, as a registered flag of the cluster's work must be,
+- idle rises within 40 cycles once every record has arrived, and stays high,
+- issue_credit returns no more credits than words were sent, and no output is unknown.
+
+``trg_dispatch_tb`` (``tb/trg_dispatch_tb.sv``) places a dispatch as ``dut`` and returns each issue word's credit a cycle after the word. Each table command holds its fields only in the cycle of table_valid: the cycle before carries their complement and the cycle after random values. The bench writes dependency words in every bank, head entries in all four head banks with a two-word share, word 0, a share that wraps through word 0 and a one-word share, threshold and tree words to every cluster, then a sweep with the issue credits withheld for 40 cycles, and six events with one feature out of range. Every issue word of every cluster must equal the expected word, in order, and the dispatch must count six events taken and one dropped and be idle at the end.
+
+Merge queue bound
+-----------------
+
+The top's equivalence proof takes the read of entry 7 of each merge queue's seven-entry store as don't care, because neither pointer passes slot 6 (Equivalence of the top, section Fix). ``tb/trg_merge_queue_bound.sv`` checks that bound: ``make bench`` binds its assertion ``pointers_within_store`` into every ``trg_merge_queue``, and it ends a run with ``BENCH FAIL`` when write_pointer or read_pointer exceeds 6 at a clk edge after the first core reset, outside the reset. Each instance prints a line as it starts, and a run whose log does not show the four queues fails.
+
+Sign-off's design check refuses a bench that reaches inside the design (``bind`` or ``dut.``), so the checker is not one of the bench files in ``design.json``, and sign-off's bench, coverage, mutant and gate-level runs do not compile it. The routed top is one flat module with no ``trg_merge_queue``, so a bind there finds nothing; a netlist build that keeps the module under other signal names can define ``TRG_NETLIST`` to leave the bind out. ``make bench-bound-bad-input`` runs the latency run on a copy of the RTL whose pointers wrap after slot 7 (``tests/cases/bench_bound``), and expects the checker's ``BENCH FAIL``.
 
 Running the bench
 -----------------
 
-``make -f tb/bench.mk bench`` builds the bench in Verilator with the options that sign-off uses and runs every entry of ``design.json``, printing each run's verdict, time and figures. ``make -f tb/bench.mk bench-four-state`` runs the same entries in the four-state simulator, and ``tools/`` holds the simulator's own options. Add ``BUILD=build/NAME`` to keep the output apart from other work. A single run can be repeated by hand:
+``make -f tb/bench.mk bench`` builds the bench in Verilator with the options that sign-off uses and the merge queue checker, runs every entry of ``design.json`` (``bench-runs``), the two partition benches (``bench-partitions``) and the four sweep runs side by side (``bench-sweep``), and prints each run's verdict, time and figures. ``bench-sweep`` reads its runs from ``signoff/trg_top.toml`` and ends with the number of rule entries fired. ``make -f tb/bench.mk bench-four-state`` runs the entries of ``design.json`` in the four-state simulator, and ``tools/`` holds the simulator's own options. Add ``BUILD=build/NAME`` to keep the output apart from other work. A single run can be repeated by hand:
 
 .. code-block:: sh
 
    build/verif/obj/bench +test=core_reset +period_ns=0.952
 
-Each test takes ``+seed``, and some take a size: ``+events`` (workload), ``+rounds`` (reconfigure), ``+cycles`` (table_reset), ``+phases`` (random) and ``+watchdog_ns``.
+Each test takes ``+seed``, and some take a size: ``+events`` (workload), ``+rounds`` (reconfigure), ``+cycles`` (table_reset), ``+phases`` (random), ``+cluster`` (sweep) and ``+watchdog_ns``.
 
-The partitions are tested where they stand. ``designs/trg_dispatch.json`` and ``designs/trg_cluster.json`` name the same bench and runs with the instances ``dut.u_dispatch`` and ``dut.u_cluster_0``.
+The bench's own bad inputs each patch a copy of the RTL under ``build/``, build a bench on it and expect a ``BENCH FAIL`` with a given message: ``make -f tb/bench.mk bench-survivors`` for the mutant survivors (``tests/cases/bench_survivors``) and ``bench-bound-bad-input`` for the merge queue bound.
+
+The partitions are tested where they stand. ``designs/trg_dispatch.json`` and ``designs/trg_cluster.json`` name the same bench and runs with the instances ``dut.u_dispatch`` and ``dut.u_cluster_0``, and the partition benches test them at their own ports.
 
 Four-state reset check
 ----------------------
@@ -161,52 +210,56 @@ Figure                                 Result        Goal
 =====================================  ============  ============
 event_interval_cycles (workload)       1.000         at most 1.0
 fire_latency_cycles (latency)          14            at most 18
+sweep_entries_fired (four sweep runs)  2560          all 2560
 =====================================  ============  ============
 
-All twelve runs pass in Verilator, in sign-off's bench check (36.6 s of simulation in all, against the limit of 40 s) and in the four-state simulator. The runs reach 99.8% of the RTL's lines (814 of 816) and 99.7% of its branches (325 of 326).
+All twelve runs of 36fe693 pass in Verilator and in sign-off's bench check, which measured 26.1 s of simulation in all against the 40 s that it aims at. The two partition benches and the four sweep runs pass in ``make bench``, where the sweep runs take 5 to 8 s each and 6 to 8 s side by side. Run by hand in the four-state simulator, the twelve runs of 36fe693, the sweep runs of clusters 0 and 3, both partition benches and the latency run with the merge queue checker passed as well, with no error; ``make bench-four-state`` runs only the twelve. Coverage was last measured on the design's bench of 483ae9a: 99.8% of the RTL's lines (814 of 816) and 99.7% of its branches (325 of 326).
 
-======================  ===================  ===================  ==========================
-Level                   All modules          Control logic        Before the added cases
-======================  ===================  ===================  ==========================
-trg_top                 30 of 30             20 of 20             26 of 30, 18 of 20
-trg_dispatch            29 of 30             20 of 20             28 of 30, 17 of 20
-trg_cluster             30 of 30             18 of 20             26 of 30, 18 of 20
-======================  ===================  ===================  ==========================
+Sign-off's mutant check, alone, with the extra benches (run record Mutant survivors):
+
+======================  ===================  ===================  ==========================  ================================
+Level                   All modules          Control logic        By the design's bench       Run
+======================  ===================  ===================  ==========================  ================================
+trg_top                 30 of 30             20 of 20             100%, 100%                  36fe693 (the same at 483ae9a)
+trg_dispatch            30 of 30             20 of 20             96.7%, 100%                 36fe693 (29 of 30 at b3f2569)
+trg_cluster             30 of 30             20 of 20             100%, 95.0%                 36fe693 (18 of 20 at b3f2569)
+======================  ===================  ===================  ==========================  ================================
 
 Mutant survivors
 ----------------
 
-Three survivors are left. None of them changes what the ports show, so no test can catch them. Sign-off also sets aside one cluster mutant, a clock gate's test enable stuck at 0, which shows only in scan mode.
+Sign-off's mutant runs of b3f2569 left three survivors. None of them is hidden at the ports of its own partition, so none could be proved equal to the design there, no equivalence proof was run, and each now has a test. ``make -f tb/bench.mk bench-survivors`` patches each into a copy of the RTL and sees its bench fail. Sign-off also sets aside one cluster mutant, a clock gate's test enable stuck at 0, which shows only in scan mode.
 
-=================================================  ===========================================================================
-Survivor                                           Reason
-=================================================  ===========================================================================
-``trg_dispatch_command.sv:64``, the command        ``table_address`` is loaded in the host's control block when the command is
-address loaded whenever ``table_valid`` is low     captured, a cycle before ``table_valid`` rises, and holds until the next
-(dispatch)                                         capture. No capture can come before the dispatch has carried the command
-                                                   out, because the host waits for the block to be idle first. The address
-                                                   that is loaded is therefore the same in every cycle.
-``trg_cluster.sv:107``, ``threshold_low`` loaded   The two beats of a threshold write leave the dispatch in consecutive
-by every admitted word (cluster)                   words of one command, and no other word can come between them, because
-                                                   table writes, sweeps and events never overlap. Beat 0 always reloads the
-                                                   register, and the entry is written from it in the cycle after beat 1, so
-                                                   a word loaded at any other time is never written.
-``trg_collector.sv:182``, ``quiet`` that ignores   The cluster's idle flag would rise one cycle early, while its last record
-``record_valid`` (cluster, in ``u_cluster_0``)     is on its way to the merge. The block is idle only when the merge is also
-                                                   empty and every other cluster is idle. The merge takes cluster 0 first
-                                                   for every event, so at that moment the other clusters' records of the
-                                                   same event are either waiting in the merge or not yet sent. The early
-                                                   flag therefore never reaches STATUS or the control.
-=================================================  ===========================================================================
+=================================================  =============================================================  ===============================
+Survivor                                           What it changes and why the top's pins hide it                 Caught by
+=================================================  =============================================================  ===============================
+``trg_dispatch_command.sv:64``, the command        A command's address is taken a cycle before table_valid and    ``trg_dispatch_tb``: a threshold
+address loaded whenever ``table_valid`` is low     held while it is high. The host loads table_address a cycle    word with the wrong address
+(dispatch)                                         before table_valid and captures nothing more until the block
+                                                   is idle, so at the top the address never changes then.
+``trg_cluster.sv:107``, ``threshold_low`` loaded   A word admitted between the two beats of a threshold write     ``trg_cluster_tb``: the tree
+by every admitted word (cluster)                   overwrites the low beat. The dispatch sends the beats back to  write between the beats makes
+                                                   back, because table writes, sweeps and events never overlap.   even terms fire at 0
+``trg_collector.sv:182``, ``quiet`` that ignores   The cluster's idle flag rises in the cycle its last record is  ``trg_cluster_tb``, and the
+``record_valid`` (cluster)                         on record_valid. Sign-off mutates all four clusters, so when   backpressure run of the
+                                                   cluster 3's last record is a fire and the merge has taken the  design's bench (round 15 of 48)
+                                                   other dones, the block reads idle for one cycle.
+=================================================  =============================================================  ===============================
+
+At a release only the design's own bench counts, and the first two stay survivors there, because the top never drives the partitions as the partition benches do. The STATUS rounds catch the third only where a read lands in the one cycle of the false idle flag, which it did in round 15; if the bench's timing moves the reads off that cycle, only the cluster bench catches it.
 
 Weaknesses known by reasoning
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The rule state holds 2560 entries. A rule costs at least two TABLE writes (a threshold word and a tree word) of about 34 clk cycles each, so checking every entry would take about 175,000 cycles, several times the whole bench. The runs use fewer than 200 entries. The seven entries of the entry checks were chosen after the earlier mutant runs, so a fault in a single entry that no run uses, such as a stuck state bit, a stuck clock gate or a wrong read select, is not caught. The stored result bit stuck at 0 cannot be seen at all, because a rule that may fire is never armed with a result of 1.
+The design's twelve runs fire between 1 and 113 of the 2,560 rule entries each, 306 in all with repeats, and the seven entries of the entry checks were chosen after the earlier mutant runs. The sweep writes, evaluates and fires every entry, but only in extra benches, which do not count at a release, which gate-level simulation does not run, and which the four-state simulator ran only by hand, for two clusters. It tests each entry with one term, a one-term AND tree, rearm 1 and enable 1, so the other seven term bits, the operators and the rearm count of an entry are tested only in the entries of the design's runs. The stored result bit stuck at 0 cannot be seen at all, because a rule that may fire is never armed with a result of 1.
 
 A full fire FIFO is refilled at every slot only in lane 3 of cluster 0. In the other lanes a FIFO is full, if at all, only at the slots that the traffic happens to reach, so a write that lands on a full FIFO's head in one of those lanes may go unseen. The tag cycle covers every slot and tag bit in all 40 lanes.
+
+The merge queue bound is an assertion over the traffic that the runs drive, not a proof, and only ``make bench`` compiles it.
 
 Not covered
 -----------
 
 The 32-bit counters are not run to their wrap, a fire credit count of 255 is reached only as a total and not with fires pending, and the scan ports are held at 0. The bench does not measure the 16-period hold of the core reset directly; it sees its effect through the edges at which credits and accesses return.
+
+CI runs sign-off's checks and not ``make bench``, so it runs the partition benches and the sweep only inside the mutant check, and it does not run the merge queue bound or the bench's bad inputs. No target runs the extra benches or the merge queue checker in the four-state simulator.
