@@ -1,32 +1,32 @@
 name,figure,value
 trg_cluster,bench_event_interval_cycles,1
 trg_cluster,bench_fire_latency_cycles,14
-trg_cluster,cell_area_um2,10879.5
+trg_cluster,cell_area_um2,10749.2
 trg_cluster,core_area_um2,39511.2
 trg_cluster,die_area_um2,40379.7
 trg_cluster,excepted_endpoints,0
 trg_cluster,exceptions,2
-trg_cluster,hold_slack_ns,0.011319
+trg_cluster,hold_slack_ns,0.010362
 trg_cluster,period_ns,0.952
-trg_cluster,power_mw,103.324
-trg_cluster,setup_slack_ns,0.04426
+trg_cluster,power_mw,103.384
+trg_cluster,setup_slack_ns,0.049062
 trg_cluster,synth_cells,43265
 trg_cluster,timed_endpoints,79262
-trg_cluster,wire_length_um,468023
+trg_cluster,wire_length_um,467305
 trg_dispatch,bench_event_interval_cycles,1
 trg_dispatch,bench_fire_latency_cycles,14
-trg_dispatch,cell_area_um2,1926.47
+trg_dispatch,cell_area_um2,1908.93
 trg_dispatch,core_area_um2,43366.1
 trg_dispatch,die_area_um2,44408.1
 trg_dispatch,excepted_endpoints,0
 trg_dispatch,exceptions,2
-trg_dispatch,hold_slack_ns,0.00893
+trg_dispatch,hold_slack_ns,0.006768
 trg_dispatch,period_ns,0.952
-trg_dispatch,power_mw,108.686
-trg_dispatch,setup_slack_ns,0.027938
+trg_dispatch,power_mw,108.702
+trg_dispatch,setup_slack_ns,0.030504
 trg_dispatch,synth_cells,9037
 trg_dispatch,timed_endpoints,16330
-trg_dispatch,wire_length_um,440502
+trg_dispatch,wire_length_um,441362
 trg_top,bench_event_interval_cycles,1
 trg_top,bench_fire_latency_cycles,14
 trg_top,cell_area_um2,1542.32
