@@ -43,3 +43,7 @@ partition_grid,5e08038,10,trg_dispatch,final,0.023,0.000,0.008,508,0,13494,,same
 partition_grid,0100153,10,trg_top,final,0.101,0.000,0.023,7,0,11078,,top M5 at 2.7 um on the rebuilt partitions
 signoff_whole,483ae9a,10,trg_top,clock tree SS,,,,,,,,make checks: insertion 487.5 ps skew 53.0 ps (FF 319.4 ps and 48.9 ps); runs/signoff_whole.rst
 signoff_whole,483ae9a,10,trg_top,flat func SS,0.036,,0.013,,,254406,,make checks: setup at SS and hold at FF of the joined levels; top grid drop 1.07% and 0.91%
+signoff_closure,a9cf530,10,trg_cluster,final,0.048,0.000,0.012,80,0,55786,,SRAM straps on the kit's VIA45; sign-off of 6d65ad0 PASS: setup 0.049 hold 0.010 IR 0.58% and 0.76%; runs/signoff_closure.rst
+signoff_closure,a9cf530,10,trg_dispatch,final,0.024,0.000,0.012,504,0,13265,,same grid; sign-off of 6d65ad0 PASS: setup 0.031 hold 0.007 IR 0.37% and 0.30%
+signoff_closure,a9cf530,10,trg_top,final,0.085,0.000,0.020,2,0,11149,,on the rebuilt partitions
+signoff_closure,a9cf530,10,trg_top,flat func SS,0.049,,0.012,,,247558,,make check-flat-timing: setup at SS and hold at FF of the joined levels; with wires 15% faster at FF hold 0.007; top grid drop 1.07% and 0.91%
