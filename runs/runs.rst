@@ -48,3 +48,11 @@ Records
 - ``rule_sweep.rst``: every rule entry written, evaluated and fired in four runs of the sweep, and why they are
   extra benches.
 - ``merge_queue_bound.rst``: the bench assertion on the merge queues' pointers and its bad input.
+- ``top_drc_m4.rst``: why the top's DRC flagged the SRAM grid's M4 pads and the partitions' did not, and
+  the kit's VIA45 that replaced the generated via.
+- ``signoff_closure.rst``: the whole sign-off of every level on the layouts of a9cf530, the second DRC draw
+  of each, and the top's IR figure traced to where sign-off places the partitions' current.
+- ``timing_model.rst``: the top's timing models against flat timing at every port group, in both modes and
+  both revisions, and the exceptions that the models drop.
+- ``eco.rst``: the late change made by ECO on the routed top, its rules against the base, and both
+  revisions' timing and clock figures side by side.
