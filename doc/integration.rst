@@ -106,19 +106,22 @@ fast corner (FF, 0.77 V, 25 C):
 Figure                                           SS                  FF                  Run
 ===============================================  ==================  ==================  =============
 latest register or SRAM, and skew                501.9 ps, 61.6 ps   327.7 ps, 50.4 ps   0100153
-the same, on the layouts of the whole sign-off   487.5 ps, 53.0 ps   319.4 ps, 48.9 ps   483ae9a
+the same, on the layouts of the first sign-off   487.5 ps, 53.0 ps   319.4 ps, 48.9 ps   483ae9a
+the same, on the layouts handed off (base)       493.2 ps, 75.2 ps   323.6 ps, 56.2 ps   a9cf530
 the top's own 1,508 registers                    440.3 to 454.4 ps                       0100153
 clusters' registers                              454.6 to 501.9 ps                       0100153
 reference register of the port budgets, late     471.0 ps            297.9 ps            a9cf530
 and early, with the 5% derate                    and 406.2 ps        and 258.4 ps
-late change                                      not yet measured    not yet measured
+late change, latest register and skew            493.2 ps, 74.7 ps   323.6 ps, 56.2 ps   72d77ed
 ===============================================  ==================  ==================  =============
 
 The rows of run 0100153 are from the run record "Flat timing and clock tree of the routed block" and from
 Project checks, section Results. The row of 483ae9a is from "Whole sign-off of every level", and the
-reference register's arrival from "Top timing models against flat timing". The limits are 640 ps of
-insertion and 120 ps of skew. The late change keeps the base's clock tree, but its figures stand here only
-once its own run has measured them.
+reference register's arrival from "Top timing models against flat timing". The rows of a9cf530 and 72d77ed are from
+``make check-clock-tree`` on the layouts handed off and from the run record "Late change by ECO". The
+limits are 640 ps of insertion and 120 ps of skew. The late change keeps the base's clock tree, and its
+moved fire port registers keep their leaf nets, so only the top's own skew grows (from 27.9 to 41.9 ps at
+FF).
 
 The hclk tree is small: its reference register is reached 89.0 ps after the hclk pin at SS (a9cf530).
 
