@@ -66,6 +66,8 @@ scan_in[37], scan_out[37]                           hclk        380 ps       380
 every port but the clocks and resets, shift mode    own domain  2.0 ns       2.0 ns        10 fF
 ==================================================  ==========  ===========  ============  =====
 
+The late-change revision (``constraints/trg_top_eco.func.sdc`` and ``.shift.sdc``, judged by ``signoff/trg_top_eco.toml``) differs from these files in three budgets only. The feature engine drops an output register, so ev_valid and ev_data arrive at 495 ps. The order encoder moves north, so fire_valid and fire_data need 475 ps outside the block. The specification gives no new figure for fire_credit. It comes back over the same longer wire as the fires, so it takes their 475 ps, the stricter choice, and a layout that meets 475 ps also meets 360 ps. ev_credit keeps 380 ps, and every other port and exception is the base's.
+
 Chains 0 to 36 are clocked by clk and chain 37 by hclk, so the scan stitching of the top must put the fabric domain's chain on bit 37. rst_n and hresetn have no port delay because they are asynchronous. They are bounded as crossings.
 
 Ports of the partitions
