@@ -29,16 +29,16 @@ trg_dispatch,timed_endpoints,16330
 trg_dispatch,wire_length_um,441362
 trg_top,bench_event_interval_cycles,1
 trg_top,bench_fire_latency_cycles,14
-trg_top,cell_area_um2,1542.32
+trg_top,cell_area_um2,1487.86
 trg_top,core_area_um2,231083
 trg_top,die_area_um2,231083
 trg_top,excepted_endpoints,760
 trg_top,exceptions,26
-trg_top,hold_slack_ns,0.021296
+trg_top,hold_slack_ns,0.021055
 trg_top,max_delays_ns,0.952
 trg_top,period_ns,0.952
-trg_top,power_mw,525.937
-trg_top,setup_slack_ns,0.102703
+trg_top,power_mw,525.923
+trg_top,setup_slack_ns,0.120771
 trg_top,synth_cells,6625
 trg_top,timed_endpoints,9426
-trg_top,wire_length_um,245886
+trg_top,wire_length_um,243804

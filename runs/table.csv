@@ -47,3 +47,4 @@ signoff_closure,a9cf530,10,trg_cluster,final,0.048,0.000,0.012,80,0,55786,,SRAM 
 signoff_closure,a9cf530,10,trg_dispatch,final,0.024,0.000,0.012,504,0,13265,,same grid; sign-off of 6d65ad0 PASS: setup 0.031 hold 0.007 IR 0.37% and 0.30%
 signoff_closure,a9cf530,10,trg_top,final,0.085,0.000,0.020,2,0,11149,,on the rebuilt partitions
 signoff_closure,a9cf530,10,trg_top,flat func SS,0.049,,0.012,,,247558,,make check-flat-timing: setup at SS and hold at FF of the joined levels; with wires 15% faster at FF hold 0.007; top grid drop 1.07% and 0.91%
+signoff_closure,a9cf530,10,trg_top,sign-off,0.136,,0.021,,0,247558,,whole sign-off of 6d65ad0 with the pending rows of 57e1f29: SIGNOFF OPEN on the IR tool items only; second DRC draw clean
