@@ -160,7 +160,7 @@ target. The top's abstract and timing models are written from its routed databas
 own. The target ends with ``make check-views``, which fails when any expected file is missing or empty.
 
 =================================  ==================================================================
-File in ``REV/LEVEL/``            Contents
+File in ``REV/LEVEL/``             Contents
 =================================  ==================================================================
 ``LEVEL.gds``                      the merged layout, with the cells, SRAMs and, at the top, every
                                    partition

@@ -90,7 +90,7 @@ Level         Die's windows   Drawn each time   Shared by the two    Covered by 
 ============  ==============  ================  ===================  ================  ===========
 trg_cluster   437             88                40                   136               none
 trg_dispatch  481             97                45                   149               none
-trg_top       2394            479               139                 819               none
+trg_top       2394            479               139                  819               none
 ============  ==============  ================  ===================  ================  ===========
 
 ``scripts/report_drc_windows.py`` finds each window from the via layers that sign-off clips to it, and

@@ -55,12 +55,12 @@ the core grid's vias break too.
 The single cuts raise the drop into the SRAMs. A regrid of the routed cluster with sign-off's own IR script
 and instance power, before the rebuild:
 
-=========================== ========== ==========
-Cluster grid                 VDD        VSS
-=========================== ========== ==========
-Arrays (sign-off of 803ca9a) 0.32%      0.36%
-One VIA45 a crossing         0.57%      0.76%
-=========================== ========== ==========
+============================  ==========  ==========
+Cluster grid                  VDD         VSS
+============================  ==========  ==========
+Arrays (sign-off of 803ca9a)  0.32%       0.36%
+One VIA45 a crossing          0.57%       0.76%
+============================  ==========  ==========
 
 The dispatch's worst points are not at its SRAMs, and its regrid read 0.52% and 0.49% both ways. Both stay
 within the partitions' 1.0% share.
