@@ -144,3 +144,23 @@ Not run or open
 - The revision's hand-off views come from ``make views-eco``, which this record does not cover.
 - Continuous integration does not run ``check-eco-bad-input`` or ``equiv-trg_top_eco-bad-input`` yet.
 - The top's own clock skew at FF, 41.9 ps against the plan's 40 ps share, stays open.
+
+Whole sign-off, not finished
+----------------------------
+
+The revision's whole sign-off (``signoff/trg_top_eco.toml``, ``--record``) was started in a clean checkout
+of 6d65ad0 with the pending rows of 57e1f29, after the base top's, and was still running its LVS and DRC
+when this record was written, so it has no verdict yet. Its first 28 checks ended as follows:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, parasitics, slack (36 items), electrical, crossings, equiv,
+         corners, grid, frozen (7 items), design, rtl, clocks, constrained, exceptions, sdc, bench,
+         macros, coverage, gatesim, power, routing, mutants
+   OPEN  ir           0 of 2 items passed, 870 s
+           fail drop/VDD: 4.812 % (at most 2), 33.7 mV at u_cluster_0 (257.382, 280.617) [open: tool: ...]
+           fail drop/VSS: 4.3564 % (at most 2), 30.5 mV at u_cluster_3 (493.166, 92.367) [open: tool: ...]
+           note: frozen: pins: frozen.except allows 34 changes
+
+The drop is the base's to the tenth of a millivolt, as the revision keeps the base's grid and partitions.
+LVS, DRC, levels and goals were not reached.
