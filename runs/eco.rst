@@ -155,12 +155,11 @@ when this record was written, so it has no verdict yet. Its first 28 checks ende
 .. code-block:: text
 
    PASS  lock, placement, size, structure, parasitics, slack (36 items), electrical, crossings, equiv,
-         corners, grid, frozen (7 items), design, rtl, clocks, constrained, exceptions, sdc, bench,
+         corners, grid, frozen (7 items; pins: frozen.except allows 34 changes), design, rtl, clocks, constrained, exceptions, sdc, bench,
          macros, coverage, gatesim, power, routing, mutants
    OPEN  ir           0 of 2 items passed, 870 s
            fail drop/VDD: 4.812 % (at most 2), 33.7 mV at u_cluster_0 (257.382, 280.617) [open: tool: ...]
            fail drop/VSS: 4.3564 % (at most 2), 30.5 mV at u_cluster_3 (493.166, 92.367) [open: tool: ...]
-           note: frozen: pins: frozen.except allows 34 changes
 
 The drop is the base's to the tenth of a millivolt, as the revision keeps the base's grid and partitions.
 LVS, DRC, levels and goals were not reached.
