@@ -286,7 +286,10 @@ def check_chains(report, flow, components, nets):
 
     def source(net):
         """Trace a net back through buffers and inverters to a flop's QN or a port."""
-        for _ in range(16):
+        # Follow the whole repair chain, which on a rebuffered side path ran 18 cells deep
+        visited = set()
+        while net not in visited:
+            visited.add(net)
             instance, pin = driver.get(net, (None, None))
             if instance is None or instance == "PIN" or pin == "QN":
                 return instance, pin, net
