@@ -159,3 +159,8 @@ VSS       0.91% (a9cf530)       0.76%, cluster (6d65ad0)  1.67%         3%
 ========  ====================  ========================  ============  =========
 
 With sign-off's own worst top cell in place of the stand-in the sums are 1.89% and 2.11%, also within 3%.
+
+The IR check was run again on the same layouts (``--only ir`` at 8d7a67e, 536 s, sign-off 1.6d as in the
+whole runs). It places the partitions' current in the same way and reads the same figures, 4.812% on VDD
+at u_cluster_0's centre node and 4.3564% on VSS at u_cluster_3's, and ``scripts/report_top_ir_nodes.py``
+on its output lists the same nodes and currents as above. The rows stay open as tool items.
