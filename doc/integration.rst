@@ -295,21 +295,14 @@ The SRAM cells in the GDS are empty, because the kit's SRAMs are abstracts only 
 Open items
 ----------
 
-These items are open in ``signoff/pending`` for the base's top:
+These items are open in ``signoff/pending`` for the top of both revisions:
 
-- DRC: 39,136 markers of rule M4.W.3 on the M4 pads of the partition grid's M4 to M5 vias over the SRAMs'
-  supply bars (whole sign-off of d445e86). Commit a9cf530 gives those straps the kit's M4 to M5 via, and
-  no DRC of the top on it has been recorded yet.
-- IR drop of the top, VDD and VSS: sign-off draws each partition's whole current at one node at its centre
-  and reads 4.81% and 4.35% against 2.0%. It is listed as a tool item, and the top grid drop above stands
-  in for it.
+- IR drop of the top, VDD and VSS: sign-off draws each partition's whole current at nodes at its centre x
+  and reads 4.81% and 4.36% against 2.0% (release run of 91f3762). They are listed as tool items, and the
+  top grid drop above stands in for them. Because of them the top and the late change end SIGNOFF OPEN,
+  and SIGNOFF FAIL at ``--release``; the cluster and the dispatch end SIGNOFF PASS at both.
 
 Also open:
 
-- The dispatch's and the top's sign-off reports in the views predate the layouts of a9cf530, and the
-  summary beside each report says which files differ. The cluster's whole sign-off of 00:23 read the
-  views' files and ends with SIGNOFF PASS. The late change has no sign-off report yet, so ``make
-  views-eco`` fails on it.
-- The late change's clock insertion, skew and flat timing are not yet measured by its own run.
 - The top's equivalence proof treats the reference's undefined values as don't care (a read past the
   seven entries of each merge queue's store, which the pointer never reaches).

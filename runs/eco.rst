@@ -138,28 +138,27 @@ moved and 248 nets rerouted.
 Not run or open
 ---------------
 
-- The whole sign-off of the revision, and with it drc, lvs, power, ir, macros, grid, corners, parasitics,
-  the logic checks (size, equiv, rtl, structure, crossings), gatesim, coverage, mutants, levels and record.
-  ``make signoff-trg_top_eco`` runs it once the base top's own run has passed.
-- The revision's hand-off views come from ``make views-eco``, which this record does not cover.
-- Continuous integration does not run ``check-eco-bad-input`` or ``equiv-trg_top_eco-bad-input`` yet.
+- The revision's hand-off views come from ``make views-eco``; the release run collected them (33 files,
+  ``runs/release.rst``).
 - The top's own clock skew at FF, 41.9 ps against the plan's 40 ps share, stays open.
 
-Whole sign-off, not finished
-----------------------------
+Whole sign-off
+--------------
 
-The revision's whole sign-off (``signoff/trg_top_eco.toml``, ``--record``) was started in a clean checkout
-of 6d65ad0 with the pending rows of 57e1f29, after the base top's, and was still running its LVS and DRC
-when this record was written, so it has no verdict yet. Its first 28 checks ended as follows:
+The revision's whole sign-off (``signoff/trg_top_eco.toml``, ``--record``) ran in the release run, a
+clean checkout of 91f3762 (``runs/release.rst``), after the base top's, from 10:39 to 11:17 UTC:
 
 .. code-block:: text
 
-   PASS  lock, placement, size, structure, parasitics, slack (36 items), electrical, crossings, equiv,
-         corners, grid, frozen (7 items; pins: frozen.except allows 34 changes), design, rtl, clocks, constrained, exceptions, sdc, bench,
-         macros, coverage, gatesim, power, routing, mutants
-   OPEN  ir           0 of 2 items passed, 870 s
+   SIGNOFF OPEN trg_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt,
+   faults, record
+   OPEN  ir           0 of 2 items passed, 457 s
            fail drop/VDD: 4.812 % (at most 2), 33.7 mV at u_cluster_0 (257.382, 280.617) [open: tool: ...]
            fail drop/VSS: 4.3564 % (at most 2), 30.5 mV at u_cluster_3 (493.166, 92.367) [open: tool: ...]
+   PASS  lvs          7 of 7 items passed, 1249 s
+   PASS  drc          3 of 3 items passed, 2250 s
 
 The drop is the base's to the tenth of a millivolt, as the revision keeps the base's grid and partitions.
-LVS, DRC, levels and goals were not reached.
+Its worst setup slack is +100.5 ps (fire_credit into the fire port) and its hold slack +21.1 ps (FF).
+``runs/signoff/trg_top_eco.txt`` has the excerpt. At ``signoff run --release`` the same run ends SIGNOFF
+FAIL on the two IR items, with 30 checks passed.

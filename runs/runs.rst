@@ -56,3 +56,5 @@ Records
   both revisions, and the exceptions that the models drop.
 - ``eco.rst``: the late change made by ECO on the routed top, its rules against the base, and both
   revisions' timing and clock figures side by side.
+- ``release.rst``: release 1.0, the ``make signoff`` run from a clean checkout of the release commit with
+  its time and each level's verdict, and the release runs (``signoff run --release``).

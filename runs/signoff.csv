@@ -42,3 +42,18 @@ trg_top,setup_slack_ns,0.120771
 trg_top,synth_cells,6625
 trg_top,timed_endpoints,9426
 trg_top,wire_length_um,243804
+trg_top_eco,bench_event_interval_cycles,1
+trg_top_eco,bench_fire_latency_cycles,14
+trg_top_eco,cell_area_um2,1487.86
+trg_top_eco,core_area_um2,231083
+trg_top_eco,die_area_um2,231083
+trg_top_eco,excepted_endpoints,760
+trg_top_eco,exceptions,26
+trg_top_eco,hold_slack_ns,0.021055
+trg_top_eco,max_delays_ns,0.952
+trg_top_eco,period_ns,0.952
+trg_top_eco,power_mw,525.935
+trg_top_eco,setup_slack_ns,0.100546
+trg_top_eco,synth_cells,6625
+trg_top_eco,timed_endpoints,9426
+trg_top_eco,wire_length_um,251786
