@@ -63,8 +63,8 @@ Run                         Content
 ``+test=fabric_reset``      fabric reset in mid-traffic with a core read, a disable and a threshold write cut by it, an address phase two edges into the reset, and accesses at hclk edge 0
 ``+test=table_reset``       a core reset at each of 16 clk cycles through a threshold write, with the entry judged through events
 ``+test=reconfigure``       four rounds of disable in mid-traffic, table rewrite and enable, then a disable while an event walks 16 words
-``+test=random +seed=1``    random tables within the rules for software, random traffic, credit gaps, reconfiguration, core and fabric resets
-``+test=random +seed=2``    the same with another seed
+``+test=random +seed=1``    random tables within the rules for software, random traffic, credit gaps, reconfiguration, core and fabric resets, then the spread rules of class 3 (section Spread rules)
+``+test=random +seed=2``    the same with another seed, and the spread rules of class 1
 ==========================  ==========================================================================================
 
 Directed cases
@@ -106,6 +106,22 @@ R5       A two-cycle rst_n pulse at 8 points through a waiting CONTROL write or 
 R6       hresetn rises at a falling edge of hclk and a DATA1 write has its address phase at the next edge: it is  ``fabric_reset``
          served with at most three wait states and reads back. A core read at edge 0 is served too.
 =======  =======================================================================================================  ================================
+
+Spread rules
+^^^^^^^^^^^^
+
+After its random phases, each random run disables the block and places two-term rules in every lane of every cluster. A lane takes 12 rules (``+spread_rules``, at most 16) from the groups of four rule indices whose (index / 4 + lane) mod 4 equals the run's class: 3 for an odd seed, 1 for an even one. The two runs together reach 960 of the 2,560 rule entries, each in all four clusters. The rule's two terms share one threshold word, and a dependency word pair holds the first term as a held entry and the second in the next word, so every event reads the term bits from the entry and forwards the held update. The words are the same in every cluster.
+
+=====================  ==========================================================================================
+Property               Values
+=====================  ==========================================================================================
+Thresholds             two rising level sets, chosen by (index / 2 + lane) mod 2: term levels 10 and -10 with 60 and 40, or 70 and 50 with 0 and 0
+Tree shapes            (index + 3 lane) mod 8: AND, OR, the terms in separate groups under root AND and root OR, OR in group 1, OR in both groups, AND in group 1, and AND with enable 0
+Rearm limits           (5 index + lane) mod 8 selects 0, 1, 2, 3, 6, 19, 70 or 130
+Head entries           four features (976, 720, 464 and 208) at the same address in the four head banks, written from bank 3 down, later rewritten from bank 0 up
+=====================  ==========================================================================================
+
+The run first sends one event per lane (features 940 to 949) that fires exactly two rules of that lane in every cluster and none in any other lane, and checks the count. Then it steps both shares through the threshold and hysteresis levels, sends 144 rounds of false evaluations with a value that sets one term of each rule every 16th round, and sets every term again. Every enabled spread rule must have fired by the end. Last, it rewrites the four heads in the other bank order and one tree in each lane, enables again and sends six more rounds on all four features.
 
 Cases added for the mutant survivors
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -215,6 +231,8 @@ sweep_entries_fired (four sweep runs)  2560          all 2560
 
 All twelve runs of 36fe693 pass in Verilator and in sign-off's bench check, which measured 26.1 s of simulation in all against the 40 s that it aims at. The two partition benches and the four sweep runs pass in ``make bench``, where the sweep runs take 5 to 8 s each and 6 to 8 s side by side. Run by hand in the four-state simulator, the twelve runs of 36fe693, the sweep runs of clusters 0 and 3, both partition benches and the latency run with the merge queue checker passed as well, with no error; ``make bench-four-state`` runs only the twelve. Coverage was last measured on the design's bench of 483ae9a: 99.8% of the RTL's lines (814 of 816) and 99.7% of its branches (325 of 326).
 
+With the spread rules of the random runs (4559e2c), sign-off's bench check measured 29.9 s for the twelve runs, and its mutant check of the top with the draw of seed 3 caught 26 of 30 and 20 of 20 by the design's bench alone, against 21 of 30 and 18 of 20 before (run record Bench breadth).
+
 Sign-off's mutant check, alone, with the extra benches (run record Mutant survivors):
 
 ======================  ===================  ===================  ==========================  ================================
@@ -251,7 +269,7 @@ At a release only the design's own bench counts, and the first two stay survivor
 Weaknesses known by reasoning
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The design's twelve runs fire between 1 and 113 of the 2,560 rule entries each, 306 in all with repeats, and the seven entries of the entry checks were chosen after the earlier mutant runs. The sweep writes, evaluates and fires every entry, but only in extra benches, which do not count at a release, which gate-level simulation does not run, and which the four-state simulator ran only by hand, for two clusters. It tests each entry with one term, a one-term AND tree, rearm 1 and enable 1, so the other seven term bits, the operators and the rearm count of an entry are tested only in the entries of the design's runs. The stored result bit stuck at 0 cannot be seen at all, because a rule that may fire is never armed with a result of 1.
+The random runs fire about 450 rule entries each and evaluate 960 spread entries between them, of which 840 may fire (the rest have enable 0). The other ten runs fire between 1 and 113 entries each. About 1,600 entries are still never evaluated by the design's runs, so a mutant in one of their select bits, clock gates or state reads survives there. The seven entries of the entry checks were chosen after the earlier mutant runs. The sweep writes, evaluates and fires every entry, but only in extra benches, which do not count at a release, which gate-level simulation does not run, and which the four-state simulator ran only by hand, for two clusters. It tests each entry with one term, a one-term AND tree, rearm 1 and enable 1, so the other seven term bits, the operators and the rearm count of an entry are tested only in the entries of the design's runs. The stored result bit stuck at 0 cannot be seen at all, because a rule that may fire is never armed with a result of 1.
 
 A full fire FIFO is refilled at every slot only in lane 3 of cluster 0. In the other lanes a FIFO is full, if at all, only at the slots that the traffic happens to reach, so a write that lands on a full FIFO's head in one of those lanes may go unseen. The tag cycle covers every slot and tag bit in all 40 lanes.
 

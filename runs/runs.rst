@@ -47,6 +47,8 @@ Records
   run's STATUS rounds, and sign-off's mutant check of the dispatch and the cluster with them.
 - ``rule_sweep.rst``: every rule entry written, evaluated and fired in four runs of the sweep, and why they are
   extra benches.
+- ``bench_breadth.rst``: spread rules in every lane of every cluster in the random runs, and the mutant
+  survivors of the seed-3 draw that they catch or that the top's pins cannot show.
 - ``merge_queue_bound.rst``: the bench assertion on the merge queues' pointers and its bad input.
 - ``top_drc_m4.rst``: why the top's DRC flagged the SRAM grid's M4 pads and the partitions' did not, and
   the kit's VIA45 that replaced the generated via.
