@@ -56,7 +56,7 @@ Run                         Content
 ``+test=workload``          2000 events over eight features in all four head banks, every share one word with an entry in every lane, at most one fire for each event, 1% dropped features; prints ``FIGURE event_interval_cycles`` and fails above 1.0
 ``+test=latency``           single events on an idle block in cluster 0 lane 0, cluster 3 lane 9 and all four clusters; prints ``FIGURE fire_latency_cycles`` (the largest of nine)
 ``+test=shares``            16-word shares, an empty share, 16 empty words, a share that wraps through word 0, credits withheld and given with gaps, dependency words that differ only in their bank
-``+test=rules``             two rules in each of the 40 lanes with all eight terms in both groups, set and cleared back to back, then one-word shares in consecutive cycles on the same rules, then 60 rounds in which every lane fires once; rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, 300 events back to back, then the entry checks
+``+test=rules``             two rules in each of the 40 lanes with all eight terms in both groups, set and cleared back to back, then one-word shares in consecutive cycles on the same rules, then 60 rounds in which every lane fires once; rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, 300 events back to back, the entry checks, then every rule entry of cluster 0, two fires of one event at every pair of fire FIFO slots of each lane, and after a core reset each lane's fire FIFO full in turn
 ``+test=backpressure``      48 rounds of STATUS reads with a fire waiting for a credit, no fire credits at all, then credits running out with ladder words queued, single credits that refill a full fire FIFO, a disable followed at once by an enable, then each cluster's issue queue filled on its own
 ``+test=errors``            register map, every bus error, IDLE and BUSY transfers, an address phase under another slave's wait state, table writes to missing lanes and with high address bits, table writes while enabled, sweeping or busy, dropped events
 ``+test=core_reset``        core reset in mid-traffic, the first access after each reset, credits at edges 15 and 16, partners one edge apart, two-cycle pulses through and before waiting core transfers
@@ -141,6 +141,19 @@ Idle           With no fire credit held, an event fires once in the last of 16 w
                waits, and once a read has shown the block busy, no read may show it idle before a credit is
                given. The event moves through 24 clk offsets from a rising and from a falling edge of hclk,
                because a false idle flag may last a single clk cycle.
+Every entry    All 640 entries of cluster 0 in 64 words, each entry with one term, (rule + 5 lane) mod 8, and    ``rules``
+               a tree that ORs all eight terms, so a term bit that reads 1 without being set fires the rule.
+               Lane k sets at 1000 + 100 k and clears below 100 k. The values -1000, 950, 2000, 950 and 2000
+               must fire each entry once, at the first 2000. Then 16 passes of -1000 and 2000 on all entries,
+               and 128 more on the last 16 words, fire an entry with rearm n at every n-th pass. The rearm is 2
+               in the first 16 words, 1 to 16 in the next 32 and 129 to 144 in the last 16.
+Lane pairs     Words 0 and 1 of that check as a two-word share: for each lane in turn, 20 events fire two of     ``rules``
+               its rules and none above it, with one single fire after the first ten, so the two fires of one
+               event stand in every two neighbouring slots of its fire FIFO. The collector must not report the
+               event done after the first of them.
+Full FIFOs     A core reset leaves the order encoder four fire credits. For each lane in turn, with credits       ``rules``
+               withheld, three sets 16 words long fire 48 times in that lane alone, so its fire FIFO fills and
+               stops admission. All 48 fires must leave in order once credits are given.
 =============  ================================================================================================  ================
 
 Extra benches
@@ -213,7 +226,7 @@ fire_latency_cycles (latency)          14            at most 18
 sweep_entries_fired (four sweep runs)  2560          all 2560
 =====================================  ============  ============
 
-All twelve runs of 36fe693 pass in Verilator and in sign-off's bench check, which measured 26.1 s of simulation in all against the 40 s that it aims at. The two partition benches and the four sweep runs pass in ``make bench``, where the sweep runs take 5 to 8 s each and 6 to 8 s side by side. Run by hand in the four-state simulator, the twelve runs of 36fe693, the sweep runs of clusters 0 and 3, both partition benches and the latency run with the merge queue checker passed as well, with no error; ``make bench-four-state`` runs only the twelve. Coverage was last measured on the design's bench of 483ae9a: 99.8% of the RTL's lines (814 of 816) and 99.7% of its branches (325 of 326).
+All twelve runs of 50bccf7 pass in Verilator and in sign-off's bench check, which measured 21.6 to 28.7 s of simulation in all (15.9 s before the checks of every entry, at a lower load) against the 40 s that it aims at. The rules run takes 88,999 clk cycles, nearly half of the total, and the new checks have not been run in the four-state simulator. The two partition benches and the four sweep runs pass in ``make bench``, where the sweep runs take 5 to 8 s each and 6 to 8 s side by side. Run by hand in the four-state simulator, the twelve runs of 36fe693, the sweep runs of clusters 0 and 3, both partition benches and the latency run with the merge queue checker passed as well, with no error; ``make bench-four-state`` runs only the twelve. Coverage was last measured on the design's bench of 483ae9a: 99.8% of the RTL's lines (814 of 816) and 99.7% of its branches (325 of 326).
 
 Sign-off's mutant check, alone, with the extra benches (run record Mutant survivors):
 
@@ -222,7 +235,8 @@ Level                   All modules          Control logic        By the design'
 ======================  ===================  ===================  ==========================  ================================
 trg_top                 30 of 30             20 of 20             100%, 100%                  36fe693 (the same at 483ae9a)
 trg_dispatch            30 of 30             20 of 20             96.7%, 100%                 36fe693 (29 of 30 at b3f2569)
-trg_cluster             30 of 30             20 of 20             100%, 95.0%                 36fe693 (18 of 20 at b3f2569)
+trg_cluster             30 of 30             20 of 20             100%, 95.0%                 50bccf7 (the same at 36fe693)
+trg_cluster, seed 3     29 of 30             20 of 20             96.7%, 100%                 50bccf7 (25 of 30 at 683bf05)
 ======================  ===================  ===================  ==========================  ================================
 
 Mutant survivors
@@ -246,14 +260,16 @@ by every admitted word (cluster)                   overwrites the low beat. The 
                                                    other dones, the block reads idle for one cycle.
 =================================================  =============================================================  ===============================
 
+The release draw with seed 3 left five more cluster survivors to the design's bench (run record Mutant survivors of the seed 3 draw). The checks of every entry, the lane pairs and the full FIFOs of the rules run catch four of them. The fifth, end_10 of the collector without its reset, differs from the design only in the second cycle of a core reset, and the top holds the reset for at least 13 cycles, so it cannot be seen at the top's pins.
+
 At a release only the design's own bench counts, and the first two stay survivors there, because the top never drives the partitions as the partition benches do. The STATUS rounds catch the third only where a read lands in the one cycle of the false idle flag, which it did in round 15; if the bench's timing moves the reads off that cycle, only the cluster bench catches it.
 
 Weaknesses known by reasoning
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The design's twelve runs fire between 1 and 113 of the 2,560 rule entries each, 306 in all with repeats, and the seven entries of the entry checks were chosen after the earlier mutant runs. The sweep writes, evaluates and fires every entry, but only in extra benches, which do not count at a release, which gate-level simulation does not run, and which the four-state simulator ran only by hand, for two clusters. It tests each entry with one term, a one-term AND tree, rearm 1 and enable 1, so the other seven term bits, the operators and the rearm count of an entry are tested only in the entries of the design's runs. The stored result bit stuck at 0 cannot be seen at all, because a rule that may fire is never armed with a result of 1.
+The rules run checks every entry of cluster 0 only, because sign-off places a cluster mutant in all four clusters and a second cluster would cost another 1,350 table writes. Each entry uses one term, so a term bit stuck at 0 is seen only in that term. The other seven are seen stuck at 1 or inverted, through the OR tree, but not stuck at 0. The term of each entry, (rule + 5 lane) mod 8, was picked so that the term of survivor 16 of the seed 3 draw is among those checked. Count bits 4 to 7 stuck at 0 are seen only in the last 16 rules of each lane, whose rearm passes 128. The entries of clusters 1 to 3 are written and fired only by the sweep, which is an extra bench and does not count at a release. The stored result bit stuck at 0 cannot be seen at all, because a rule that may fire is never armed with a result of 1.
 
-A full fire FIFO is refilled at every slot only in lane 3 of cluster 0. In the other lanes a FIFO is full, if at all, only at the slots that the traffic happens to reach, so a write that lands on a full FIFO's head in one of those lanes may go unseen. The tag cycle covers every slot and tag bit in all 40 lanes.
+Every lane's fire FIFO is full in cluster 0, once, but it is refilled at every slot only in lane 3. A write that lands on a full FIFO's head at a slot that no run fills may go unseen. The tag cycle covers every slot and tag bit in all 40 lanes, and the lane pairs cover every two neighbouring slots in the ten lanes of cluster 0.
 
 The merge queue bound is an assertion over the traffic that the runs drive, not a proof, and only ``make bench`` compiles it.
 

@@ -58,3 +58,5 @@ Records
   revisions' timing and clock figures side by side.
 - ``release.rst``: release 1.0, the ``make signoff`` run from a clean checkout of the release commit with
   its time and each level's verdict, and the release runs (``signoff run --release``).
+- ``mutant_seed3.rst``: the cluster's survivors of the seed 3 release draw, the rules run's checks of every
+  entry of cluster 0, of fire pairs and of each lane's full fire FIFO, and the mutant figures with them.
