@@ -242,9 +242,11 @@ fire_latency_cycles (latency)          14            at most 18
 sweep_entries_fired (four sweep runs)  2560          all 2560
 =====================================  ============  ============
 
-All twelve runs of 50bccf7 pass in Verilator and in sign-off's bench check, which measured 21.6 to 28.7 s of simulation in all (15.9 s before the checks of every entry, at a lower load) against the 40 s that it aims at. The rules run takes 88,999 clk cycles, nearly half of the total, and the new checks have not been run in the four-state simulator. The two partition benches and the four sweep runs pass in ``make bench``, where the sweep runs take 5 to 8 s each and 6 to 8 s side by side. Run by hand in the four-state simulator, the twelve runs of 36fe693, the sweep runs of clusters 0 and 3, both partition benches and the latency run with the merge queue checker passed as well, with no error; ``make bench-four-state`` runs only the twelve. Coverage was last measured on the design's bench of 483ae9a: 99.8% of the RTL's lines (814 of 816) and 99.7% of its branches (325 of 326).
+All twelve runs of 50bccf7 pass in Verilator and in sign-off's bench check, which measured 21.6 to 28.7 s of simulation in all (15.9 s before the checks of every entry, at a lower load) against the 40 s that it aims at. The rules run takes 88,999 clk cycles, nearly half of the total, and the new checks were not run in the four-state simulator on that commit. The two partition benches and the four sweep runs pass in ``make bench``, where the sweep runs take 5 to 8 s each and 6 to 8 s side by side. Run by hand in the four-state simulator, the twelve runs of 36fe693, the sweep runs of clusters 0 and 3, both partition benches and the latency run with the merge queue checker passed as well, with no error; ``make bench-four-state`` runs only the twelve. Coverage was last measured on the design's bench of 483ae9a: 99.8% of the RTL's lines (814 of 816) and 99.7% of its branches (325 of 326).
 
 With the spread rules of the random runs (4559e2c), sign-off's bench check measured 29.9 s for the twelve runs, and its mutant check of the top with the draw of seed 3 caught 26 of 30 and 20 of 20 by the design's bench alone, against 21 of 30 and 18 of 20 before (run record Bench breadth).
+
+With both changes (56aa75b), all twelve runs pass in Verilator and in the four-state simulator (``make bench-four-state``), and sign-off's bench check in ``make signoff`` measured 34.0 s at the cluster and 33.8 s at the dispatch. The draw of seed 3 then gives, by the design's bench alone, 29 of 30 and 20 of 20 at the cluster, 26 of 30 and 20 of 20 at the top and 28 of 30 and 18 of 20 at the dispatch (run record Release 1.0 rebuilt on a new machine).
 
 Sign-off's mutant check, alone, with the extra benches (run record Mutant survivors):
 

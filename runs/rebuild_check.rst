@@ -101,7 +101,7 @@ Level           Time         Verdict
 ==============  ===========  ==========================================================================
 trg_cluster     16 min       SIGNOFF FAIL: 28 passed; failed: mutants (25 of 30 caught, 83.3%, bar 85%;
                              control 20 of 20)
-trg_dispatch    5 min        SIGNOFF PASS: 29 passed; mutants 28 of 30 and 19 of 20
+trg_dispatch    5 min        SIGNOFF PASS: 29 passed; mutants 28 of 30 and 18 of 20
 trg_top         35 min       SIGNOFF FAIL: 27 passed; failed: mutants (21 of 30, 70.0%; control 18 of
                              20), ir (the tool items, 4.812% and 4.3564%), levels (the cluster's run
                              above)
@@ -114,18 +114,79 @@ at the top) and found no marker outside the stock rules. Setup and hold at the t
 +21.1 ps, as in the release run.
 
 At a release only the design's own bench counts, not the partition benches or the rule-entry sweep. At the
-default draw it passed both bars at every level (cluster 100% and 95%, top 100% and 100%). This draw
-shows how much that rested on the draw: the bench fired a few hundred of the 2,560 rule entries, mostly
-in a few clusters and lanes, and a mutant that sits in one lane, one entry or one cluster is seen only where the bench goes. The
-survivors at the top are in rule state reads and writes of single entries (u_cluster_0 lane 4 and lane 8,
-u_cluster_3 lane 3 entry 25), a fire FIFO's index (u_cluster_3 lane 2), the collector's look-ahead at
-the next fire of a lane (u_cluster_2), a lane's read of table words (u_cluster_0 lane 6), the rearm
-count (u_cluster_1 lane 5), an OR group (u_cluster_3 lane 3), a held word (u_cluster_2 lane 1), the
-dispatch's idle flag and an enable of one of the dispatch's head SRAMs. The cluster's are in the same
-classes, together with the collector's end pipeline out of reset and a lane's word flag out of reset.
-The sweep caught one of the cluster's five (``+test=sweep +cluster=0`` on sign-off's mutant build).
+default draw it passed both bars at every level (cluster 100% and 95%, top 100% and 100%). This draw shows
+how much that rested on the draw. The bench fired a few hundred of the 2,560 rule entries, mostly in a few
+clusters and lanes, and a mutant that sits in one lane, one entry or one cluster is seen only where the bench
+goes. The survivors at the top are in rule state reads and writes of single entries (u_cluster_0 lane 4 and
+lane 8, u_cluster_3 lane 3 entry 25), a fire FIFO's index (u_cluster_3 lane 2), the collector's look-ahead
+at the next fire of a lane (u_cluster_2), a lane's read of table words (u_cluster_0 lane 6), the rearm count
+(u_cluster_1 lane 5), an OR group (u_cluster_3 lane 3), a held word (u_cluster_2 lane 1), the dispatch's
+idle flag and an enable of one of the dispatch's head SRAMs. The cluster's are in the same classes, together
+with the collector's end pipeline out of reset and a lane's word flag out of reset. The sweep caught one of
+the cluster's five (``+test=sweep +cluster=0`` on sign-off's mutant build).
 
 The dispatch's survivors at this draw (``trg_dispatch_command.sv`` line 80, the command beat after
 ``command_done``; ``trg_dispatch_issue.sv`` line 54, a bank address bit of issue port 1; line 125,
 ``credit_returned`` out of reset on issue port 3) leave it above both bars. They were not answered with a
 test in this run.
+
+The bench's answer
+------------------
+
+The design's bench was broadened in two ways, each described in its own run record: the rules run now
+checks every entry of cluster 0, two fires of one event in every lane and each lane's full fire FIFO
+(``runs/mutant_seed3.rst``), and the random runs place spread rules in every lane of every cluster
+(``runs/bench_breadth.rst``). The RTL and the draw are unchanged. On the merged bench (commit 56aa75b),
+sign-off's mutant check with the draw of seed 3 was run on each level on its own (``--only mutants --seed
+3 -j 3``, in a separate checkout, since sign-off refuses ``--only`` together with ``--release``), and its
+figures for the design's own bench alone, which bind at a release, are:
+
+==============  ==========================  ==========================  ==================================
+Level           Release run of 683bf05      Merged bench                Survivors left
+==============  ==========================  ==========================  ==================================
+trg_cluster     25 of 30, 20 of 20          29 of 30, 20 of 20          10
+trg_dispatch    28 of 30, 18 of 20          28 of 30, 18 of 20          25, 28; 102, 107
+trg_top         21 of 30, 18 of 20          26 of 30, 20 of 20          0, 5, 25, 27
+==============  ==========================  ==========================  ==================================
+
+Survivor 10 of the cluster (the collector's end_10 without its reset) differs from the design only in the
+second cycle of a core reset, and the block holds its core reset for at least 13 clk cycles, so no input
+at the top's pins shows it. Survivors 0, 5, 25 and 27 of the top are argued in ``runs/bench_breadth.rst``
+not to be visible at the top's pins. Neither argument was proved with the equivalence checker: the
+mutants change state that only a sequential proof over the whole top could settle. The dispatch's
+survivors were not answered.
+
+Sign-off's bench check measured the twelve runs at 34.0 s of simulation at the cluster and 33.8 s at the
+dispatch in ``make signoff`` on 56aa75b, against 19.4 s and 17.8 s in the release runs at seed 3 and the 40 s
+that it aims at.
+
+All twelve runs of the merged bench pass in Verilator (``make bench-runs``, 23 s) and in the four-state
+simulator (``make bench-four-state``, 23 s, no error).
+
+``make signoff`` on the merged bench
+------------------------------------
+
+``make signoff SIGNOFF_JOBS=12`` was run on 56aa75b in the rebuilt build folder from 19:37, with the layouts
+already built from the same inputs, so that it ran each level's whole sign-off with ``--record``, collected
+the views of both revisions and ran the project's checks. ``runs/signoff.csv`` did not change.
+
+.. code-block:: text
+
+   SIGNOFF PASS trg_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS trg_dispatch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN trg_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN trg_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Setup, hold, power, cells and areas equal the release run's at every level. At the default draw the design's
+own bench catches 30 of 30 and 19 of 20 at the cluster, 29 of 30 and 20 of 20 at the dispatch, and 30 of 30
+and 20 of 20 at the top and the late change, as at the release. Sign-off's bench check measured the twelve
+runs at 34.0 s (cluster), 33.8 s (dispatch), 33.2 s (top) and 54.0 s (late change, with other checks of
+the same run beside it), and noted at the late change that over 40 s makes gate-level simulation and
+mutants slow.
+
+The target ended at 21:39 with exit status 0, after 2 h 2 min. Every project check passed with the release
+run's figures: SLVT share 1.7% of 247,558 cells, channels 11.90 um, 38 scan chains, flat timing +48.7 ps
+(SS setup) and +12.0 ps (FF hold) in the base and +48.3 ps and +12.0 ps in the late change, clock insertion
+and skew 493.2 ps and 75.2 ps (SS) in the base and 493.2 ps and 74.7 ps in the late change, the top grid's
+drop 1.07% and 0.91%, the four-state reset check, the issue paths, the timing models, the ECO rules, the
+late change's equivalence, and the floorplan check of every level at its floorplan and its placement.

@@ -60,5 +60,7 @@ Records
   revisions' timing and clock figures side by side.
 - ``release.rst``: release 1.0, the ``make signoff`` run from a clean checkout of the release commit with
   its time and each level's verdict, and the release runs (``signoff run --release``).
+- ``rebuild_check.rst``: release 1.0 built again on a new machine, its sign-off figures, the top's IR items
+  tried again, and the release runs at the draw of seed 3 that found the design's bench too narrow.
 - ``mutant_seed3.rst``: the cluster's survivors of the seed 3 release draw, the rules run's checks of every
   entry of cluster 0, of fire pairs and of each lane's full fire FIFO, and the mutant figures with them.
