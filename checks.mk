@@ -17,14 +17,15 @@ TIME_LIMIT := timeout 2700
 .PHONY: checks checks-bad-input
 .PHONY: check-slvt-share check-slvt-share-bad-input check-cell-count check-cell-count-bad-input
 .PHONY: check-top-channels check-top-channels-bad-input check-top-grid-drop check-top-grid-drop-bad-input
-.PHONY: check-scan-shift check-scan-shift-bad-input
+.PHONY: check-scan-shift check-scan-shift-bad-input check-mutant-catches-bad-input
 .PHONY: check-flat-timing check-flat-timing-bad-input
 .PHONY: check-clock-tree check-clock-tree-partitions check-clock-tree-sample check-clock-tree-bad-input
 
 checks: check-slvt-share check-cell-count check-top-channels check-scan-shift check-flat-timing check-clock-tree \
   check-clock-tree-partitions check-top-grid-drop
 checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input check-top-channels-bad-input \
-  check-top-grid-drop-bad-input check-scan-shift-bad-input check-flat-timing-bad-input check-clock-tree-bad-input
+  check-top-grid-drop-bad-input check-scan-shift-bad-input check-flat-timing-bad-input check-clock-tree-bad-input \
+  check-mutant-catches-bad-input
 
 # Expect a check to fail on its bad input with its message: $(1) name, $(2) command, $(3) message
 define expect_failure
@@ -95,6 +96,12 @@ check-top-grid-drop: $(COPIES)/trg_top.$(CHECK_STAGE).def
 	  --power-csv runs/signoff.csv -- $<
 
 # One bump a net at the corner of a thin grid
+# A mutant caught by the design's bench before a bench change and missed after it
+check-mutant-catches-bad-input:
+	$(call expect_failure,mutant_catches,$(PYTHON) scripts/compare_mutant_catches.py \
+	  $(CASES)/compare_mutant_catches/before.csv $(CASES)/compare_mutant_catches/after.csv \
+	  --design designs/trg_dispatch.json,^FAIL  1 mutants caught before)
+
 check-top-grid-drop-bad-input:
 	$(call expect_failure,top_grid_drop,$(PYTHON) scripts/check_top_grid_drop.py \
 	  --sources $(CASES)/check_top_grid_drop/one_bump.toml --lef $(CASES)/check_top_grid_drop/partition.lef \
