@@ -55,7 +55,7 @@ Run                         Content
 ==========================  ==========================================================================================
 ``+test=workload``          2000 events over eight features in all four head banks, every share one word with an entry in every lane, at most one fire for each event, 1% dropped features; prints ``FIGURE event_interval_cycles`` and fails above 1.0
 ``+test=latency``           single events on an idle block in cluster 0 lane 0, cluster 3 lane 9 and all four clusters; prints ``FIGURE fire_latency_cycles`` (the largest of nine)
-``+test=shares``            16-word shares, an empty share, 16 empty words, a share that wraps through word 0, credits withheld and given with gaps, dependency words that differ only in their bank
+``+test=shares``            16-word shares, an empty share, 16 empty words, a share that wraps through word 0, credits withheld and given with gaps, dependency words that differ only in their bank or in address bit 7
 ``+test=rules``             two rules in each of the 40 lanes with all eight terms in both groups, set and cleared back to back, then one-word shares in consecutive cycles on the same rules, then 60 rounds in which every lane fires once; rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, 300 events back to back, the entry checks, then every rule entry of cluster 0, two fires of one event at every pair of fire FIFO slots of each lane, and after a core reset each lane's fire FIFO full in turn
 ``+test=backpressure``      48 rounds of STATUS reads with a fire waiting for a credit, no fire credits at all, then credits running out with ladder words queued, single credits that refill a full fire FIFO, a disable followed at once by an enable, then each cluster's issue queue filled on its own
 ``+test=errors``            register map, every bus error, IDLE and BUSY transfers, an address phase under another slave's wait state, table writes to missing lanes and with high address bits, table writes while enabled, sweeping or busy, dropped events
@@ -142,6 +142,9 @@ Full FIFO      The ladder of the backpressure run fires in lane 3 of cluster 0, 
 Banks          In every cluster, word 50 and the words 256, 512 and 768 above it are written in bank order,      ``shares``
                then word 819 and word 51 in reverse order. Each word names its own rule of lane 2, so a write
                that also lands in another bank fires the wrong rule.
+Address bit 7  In every cluster, word 178 names rule 3 of lane 2 and differs from word 50 only in SRAM           ``shares``
+               address bit 7. It is written after word 50, and feature 26 then fires rule 3 from it in every
+               cluster, so a bank that drops the bit fires rule 3 on feature 20 in place of rule 1.
 Tag cycle      After the lane runs, 60 rounds clear and set one term, so every lane fires once a round. The 13   ``rules``
                quiet events (no share in any cluster) of each 20 rounds move the event tag by 5 from one pass
                over the 20 fire FIFO slots to the next, so in three passes every slot of every lane holds a
@@ -283,6 +286,8 @@ by every admitted word (cluster)                   overwrites the low beat. The 
 The release draw with seed 3 left five more cluster survivors to the design's bench (run record Mutant survivors of the seed 3 draw). The checks of every entry, the lane pairs and the full FIFOs of the rules run catch four of them. The fifth, end_10 of the collector without its reset, differs from the design only in the second cycle of a core reset, and the top holds the reset for at least 13 cycles, so it cannot be seen at the top's pins.
 
 At a release only the design's own bench counts, and the first two stay survivors there, because the top never drives the partitions as the partition benches do. The STATUS rounds catch the third only where a read lands in the one cycle of the false idle flag, which it did in round 15; if the bench's timing moves the reads off that cycle, only the cluster bench catches it.
+
+The dispatch's draw with seed 3 left four survivors to the design's bench (run record Dispatch survivors of the seed 3 draw). The address bit 7 check of the shares run catches survivor 28, a bank address bit of cluster 1 stuck at 0. The other three cannot be seen at the top's pins. Survivor 25 changes a threshold write only while it waits for an issue credit, and a table write starts only when the block is idle, with every credit back. Survivor 102 differs from the design only in the first cycle of a core reset. Survivor 107 takes the command's cluster an edge early, and the host holds table_cluster from the edge before table_valid to the end of the command, as it does the address of dispatch survivor 10. With the check, sign-off's mutant check of the dispatch on 308726f caught 29 of 30 and 18 of 20 by the design's bench, and 19 of 20 with the dispatch's own bench.
 
 Weaknesses known by reasoning
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
