@@ -39,9 +39,13 @@ def read_mutants(path):
     return mutants
 
 
+# A run that fails or hangs catches its mutant
+CAUGHT = ("caught", "hung")
+
+
 def by_design_bench(mutant, runs):
     _, verdict, run, _ = mutant
-    return verdict == "caught" and run in runs
+    return verdict in CAUGHT and run in runs
 
 
 def main():
