@@ -16,8 +16,10 @@ box_flags=$(sed -n 's/^# blackbox: //p' "$settings" | sed 's/^/--blackbox /' | t
 threads=${PROOF_THREADS:-4}
 wall=${PROOF_WALL:-600}
 
-# Take the libraries and barred cells of synthesis from the Makefile
+# Take the tools, libraries and barred cells of synthesis from the Makefile
 make_vars=$(cd "$root" && make -s -p -n 2>/dev/null)
+synth_tool=$(echo "$make_vars" | sed -n 's/^SYNTH_TOOL := //p' | head -1)
+equiv_tool=$(echo "$make_vars" | sed -n 's/^EQUIV_TOOL := //p' | head -1)
 libs=$(echo "$make_vars" | sed -n 's/^SYNTH_LIBS := //p' | head -1)
 dont_use=$(echo "$make_vars" | sed -n 's/^SYNTH_DONT_USE := //p' | head -1)
 lib_flags=""
@@ -41,17 +43,17 @@ echo "proof $case_name: mutant of $top from $(basename "$patch_file")"
 # Write the reference of the original RTL
 start=$(date +%s)
 echo "proof $case_name: reference of the original $top"
-/usr/local/bin/gatesyn ref --top "$top" $lib_flags $box_flags --findings in/findings.txt -o in/ref.v \
+"$synth_tool" ref --top "$top" $lib_flags $box_flags --findings in/findings.txt -o in/ref.v \
   $(rtl_files "$root") > ref.log 2>&1 || { tail -20 ref.log; echo "FAIL  proof $case_name: reference"; exit 1; }
 
 # Synthesize the mutant
 echo "proof $case_name: synthesis of the mutant"
-/usr/local/bin/gatesyn --top "$top" $lib_flags $dont_use_flags $box_flags --same-polarity --threads "$threads" \
+"$synth_tool" --top "$top" $lib_flags $dont_use_flags $box_flags --same-polarity --threads "$threads" \
   --stages in/stages -o in/net.v $(rtl_files mutant) > synth.log 2>&1 || \
   { tail -20 synth.log; echo "FAIL  proof $case_name: synthesis"; exit 1; }
 
-# Reference of the mutant, for the check of its netlist
-/usr/local/bin/gatesyn ref --top "$top" $lib_flags $box_flags --findings mutant/findings.txt -o in/mutant_ref.v \
+# Write the mutant's reference for the check of its netlist
+"$synth_tool" ref --top "$top" $lib_flags $box_flags --findings mutant/findings.txt -o in/mutant_ref.v \
   $(rtl_files mutant) > mutant_ref.log 2>&1 || { tail -20 mutant_ref.log; echo "FAIL  proof $case_name: reference of the mutant"; exit 1; }
 
 # Write the jobs: the netlist against the mutant's RTL, then the mutant against the original
@@ -70,7 +72,6 @@ echo "proof $case_name: synthesis of the mutant"
   echo "threads: $threads"
   echo "budget_wall_s: $wall"; } > netlist_job.yaml
 
-
 { echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
@@ -87,7 +88,7 @@ echo "proof $case_name: synthesis of the mutant"
 
 # Check the mutant's netlist against its RTL
 echo "proof $case_name: checking the mutant's netlist against its RTL"
-/usr/local/bin/eqcheck --config netlist_job.yaml > netlist_equiv.log 2>&1
+"$equiv_tool" --config netlist_job.yaml > netlist_equiv.log 2>&1
 netlist_status=$?
 grep -m1 "Verdict" netlist_equiv.log
 if [ $netlist_status -ne 0 ]; then
@@ -97,7 +98,7 @@ fi
 
 # Prove the mutant against the original
 echo "proof $case_name: checking, at most $wall s"
-/usr/local/bin/eqcheck --config job.yaml > equiv.log 2>&1
+"$equiv_tool" --config job.yaml > equiv.log 2>&1
 status=$?
 elapsed=$(( $(date +%s) - start ))
 tail -8 equiv.log
