@@ -64,3 +64,5 @@ Records
   tried again, and the release runs at the draw of seed 3 that found the design's bench too narrow.
 - ``mutant_seed3.rst``: the cluster's survivors of the seed 3 release draw, the rules run's checks of every
   entry of cluster 0, of fire pairs and of each lane's full fire FIFO, and the mutant figures with them.
+- ``survivor_proofs.rst``: the four survivors of the seed 3 draw checked with the equivalence checker, with
+  mutant 10 proved behind the core reset path, 0 disproved at the rule state and 25 and 27 undecided.
