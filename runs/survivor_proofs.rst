@@ -42,7 +42,7 @@ Case                                  Mutant  Claim                             
                                               rst_n low 6 clk edges, then free inputs
 ``collector_end_10_alone``            10      collector alone, core_reset high 2 edges,    disproved      6 s
                                               then free inputs
-``rule_state_count_armed``            27      rule state, free inputs, any power-up        undecided      398 s
+``rule_state_count_armed``            27      rule state, free inputs, any power-up        undecided      403 s
 ``rule_state_result_48``              0       rule state, free inputs, any power-up        disproved      13 s
 ``lane_read_every_kind``              25      lane, core_reset high 13 edges, then free    disproved      9 s
 ``top_lane_6_valid``                  25      top with the clusters as black boxes, lane   undecided      483 s
@@ -50,10 +50,9 @@ Case                                  Mutant  Claim                             
 ====================================  ======  ===========================================  =============  ========
 
 Wall is the script's time, synthesis and both checks included. The netlist of each mutant was proved equal
-to the mutant's RTL in about 2 s before the comparison with the original, except in the run of mutant 27,
-which was made before that step was added to the script. The job files are those of commit 0339698, and
-the runs with other keys, named below, were made from copies of them with those keys changed. The
-checker's verdict lines are in ``tools/logs/survivor_proofs.txt``.
+to the mutant's RTL in about 2 s before the comparison with the original. The job files are those of commit
+0339698, and the runs with other keys, named below, were made from copies of them with those keys changed.
+The checker's verdict lines are in ``tools/logs/survivor_proofs.txt``.
 
 Mutant 10
 ~~~~~~~~~
@@ -94,7 +93,8 @@ Mutant 27
 
 Undecided, so it stays a survivor. The rule state module was compared with free inputs, scan_en at 0 and the
 original allowed to start in whatever state serves (the state has no reset). The checker found no relation
-between the registers after 398 s, with 520 register inputs paired by name that differ. The relation that the
+between the registers after 399 s, with 520 register inputs paired by name that differ. A run in mode
+settled, where the designs need to agree only after a few ticks, ended the same way at 341 s. The relation that the
 argument needs, per entry and for the read and forwarded state, is that the armed bits are equal and the counts
 are equal where the rule is not armed. That is an implication, not an equality of two signals, and the search
 did not find it.
