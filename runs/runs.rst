@@ -4,10 +4,8 @@ Runs
 ``runs/table.csv`` has one row for each level of each run that decided something, and each such run has
 a short record beside it. The columns:
 
-============ ========================================================================================
-Column        Meaning
-============ ========================================================================================
-run           the record's name (``runs/NAME.rst``)
+============ =================================================================================Column        Meaning
+============ =================================================================================run           the record's name (``runs/NAME.rst``)
 commit        the commit the run was built from
 lanes         ``LANES`` of the package
 stage         the last stage reached
@@ -19,8 +17,7 @@ overflow      final overflow of global placement, or of global routing from the 
 drc           router violations (none before detailed routing)
 cells         instances without taps and fill (synthesized cells for a synthesis row)
 area_um2      standard-cell area without SRAMs and taps (with the SRAMs for a synthesis row)
-============ ========================================================================================
-
+============ =================================================================================
 Records
 -------
 
@@ -66,3 +63,5 @@ Records
   entry of cluster 0, of fire pairs and of each lane's full fire FIFO, and the mutant figures with them.
 - ``dispatch_survivors.rst``: the dispatch's survivors of the seed 3 draw, the shares run's check of word 178
   that catches one of them, and why the top's pins cannot show the other three.
+- ``survivor_proofs.rst``: the four survivors of the seed 3 draw checked with the equivalence checker, with
+  mutant 10 proved behind the core reset path, 0 disproved at the rule state and 25 and 27 undecided.
