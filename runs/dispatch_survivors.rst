@@ -130,12 +130,103 @@ are the machine's noise. Four more pairs of the shares run gave 0.76, 0.94, 0.78
 1.14, 0.77 and 0.73 s after. The added 230 clk cycles are 2.4% of the run, about 0.02 s, well inside that
 noise.
 
+Proofs
+------
+
+Each of the three was then put to the equivalence checker, on a unit of the design that holds the mutant and
+the logic that its argument above relies on. The original RTL of the unit is the reference. The mutant's unit
+is synthesized and first proved equal to its own RTL, so the comparison reads the mutant exactly as patched.
+Every unit takes the raw reset through the core reset's synchronizer and hold (``trg_core_reset``) and stages
+it once at each level, as the top does, so a core reset lasts at least 13 clk cycles there too. A check starts
+with rst_n held low for 4 clk cycles. After that rst_n and every other input of the unit are free, so a core
+reset can come again at any time.
+
+=======  ====================================  ==============================================================
+Number   Unit                                  Contents
+=======  ====================================  ==============================================================
+102      ``trg_dispatch_issue_credit_path``    one dispatch issue unit, the core reset, the reset register of
+                                               the dispatch and of the cluster, and the cluster's
+                                               issue_credit register, which loads admit
+107      ``trg_dispatch_control_path``         the dispatch, the core control (``trg_control``) and the top's
+                                               block idle register
+25       ``trg_dispatch_credit_path``          the unit of 107, with each cluster's west issue register, issue
+                                               queue (``trg_cluster_issue``), issue_credit and idle registers
+=======  ====================================  ==============================================================
+
+A free input stands for every value that the rest of the design can give, so a proof on these units would
+hold at the top's pins. The free inputs are the request and table fields and admit (102), the fabric side of
+the handshake, the status inputs, the events and the top's idle flag (107 and 25), the issue credits and the
+clusters' idle flags (107), and the lanes' room and quiet flags and the collector's end room (25). scan_en is
+tied to 0 inside the units, which is functional mode. No other constraint was assumed.
+
+The checker compares a black box at each of its pins in every cycle. The first run of 107 therefore failed
+after 55 s at the write data of a walker head SRAM in a cycle without a write:
+
+.. code-block:: text
+
+   Found difference for PO: u_dispatch.u_walker.g_head[0].u_sram.u_macro.wd_in[62] (index 0)
+   the designs differ at u_dispatch.u_walker.g_head[0].u_sram.u_macro.wd_in[62] in frame 46
+
+Mutant 107 reloads the command fields while no command is held, and write_data follows them. The macro reads
+its write data only in a write, so this cannot reach the top. For 107 and 25 the macros' library cells are
+replaced by modules that pass the address only while the macro is enabled and the write data only in a write,
+to a black box with the same pins (``fakeram_write_masked.sv``). That is the one part of these proofs that is
+taken on trust. Unit 102 drives its SRAMs straight from free inputs and keeps the library cells.
+
+Each run had 600 s and 4 threads, on a machine shared with other runs (load average 17 to 25). Registers
+that no reset sets were first let take any value after the reset (chosen after reset), then coupled between
+the two designs.
+
+=======  ============================  ======================  ==============  ===========  ==========
+Number   Unit                          Unset registers         Result          Proof        Whole run
+=======  ============================  ======================  ==============  ===========  ==========
+102      as above                      chosen after reset      undecided       437 s        440 s
+102      as above                      coupled                 undecided       518 s        526 s
+107      library SRAM cells            chosen after reset      differs at an   55 s         63 s
+                                                               SRAM pin only
+107      masked SRAM models            chosen after reset      undecided       561 s        573 s
+107      masked SRAM models            coupled                 undecided       560 s        573 s
+25       masked SRAM models            chosen after reset      undecided       566 s        590 s
+25       masked SRAM models            coupled                 undecided       563 s        590 s
+=======  ============================  ======================  ==============  ===========  ==========
+
+The mutant's netlist equalled its own RTL in every run, within a few seconds. With the masked SRAM models no
+run found a difference at the units' outputs, but none proved them equal either, so all three stay
+survivors. The checker ended each with the same cause:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 438 s;
+   no-proof no relation between the registers was found; with registers paired by name or by a guess,
+   u_issue.credit_returned differs whatever value an x takes, in a state that the candidate can come to, ...
+
+In each mutant a register differs from the original in states that the unit can reach: credit_returned in the
+first cycle of a reset (102), the command fields while no command is held (107), and beat while no command
+is held (25). The outputs stay equal only through a relation that holds under a condition, such as "the
+command fields are equal while command_valid is set", and for 25 and 107 that condition rests on the idle
+guard and the credit count. The checker's search pairs registers, and found no such relation within its
+budget. A hint to the checker could state one, but no such hint was written.
+
+You can repeat a proof from the top of the repository with the case's name, for example:
+
+.. code-block:: text
+
+   tools/proofs/dispatch/prove.sh command_cluster_107
+
+The cases are ``issue_credit_returned_102``, ``command_cluster_107`` and ``command_beat_25``, each also with the
+suffix ``_coupled``. The run of 107 on the library SRAM cells was ``command_cluster_107`` without its masked
+models and has no case of its own. PROOF_WALL and PROOF_THREADS set the budget (600 s and 4 by default). The
+jobs came in with 0cce4bc and the units and patches with 258e28c.
+
 Unchecked
 ---------
 
-- Survivors 25, 102 and 107 were argued from the RTL. The equivalence checker was not run on them, and a
-  proof at the dispatch's own ports would fail, because there issue_credit, table_cluster and the credits are
-  free inputs.
+- Survivors 25, 102 and 107 are argued from the RTL alone. The equivalence checker left all three undecided
+  on units that hold the logic of the argument (Proofs), and a proof at the dispatch's own ports would fail,
+  because there issue_credit, table_cluster and the credits are free inputs.
+- The proofs of 25 and 107 take the SRAM macros as reading their address only while enabled and their write
+  data only in a write. One hint in a guessed form was given to 102 in a 30 s trial and changed nothing, so
+  hints that state the conditional relations are untried. No run was longer than 600 s.
 - The twelve runs of 308726f pass in Verilator (``make -f tb/bench.mk bench-runs``) and in the four-state
   simulator (``make -f tb/bench.mk bench-four-state``, no error). The partition benches, the sweep runs, the
   bench's bad inputs and sign-off's bench check were not run, and sign-off's mutant check ran only at the

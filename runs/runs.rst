@@ -65,4 +65,5 @@ Records
 - ``mutant_seed3.rst``: the cluster's survivors of the seed 3 release draw, the rules run's checks of every
   entry of cluster 0, of fire pairs and of each lane's full fire FIFO, and the mutant figures with them.
 - ``dispatch_survivors.rst``: the dispatch's survivors of the seed 3 draw, the shares run's check of word 178
-  that catches one of them, and why the top's pins cannot show the other three.
+  that catches one of them, why the top's pins cannot show the other three, and the equivalence proofs that
+  left those three undecided.
