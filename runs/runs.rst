@@ -62,6 +62,8 @@ Records
 - ``mutant_seed3.rst``: the cluster's survivors of the seed 3 release draw, the rules run's checks of every
   entry of cluster 0, of fire pairs and of each lane's full fire FIFO, and the mutant figures with them.
 - ``dispatch_survivors.rst``: the dispatch's survivors of the seed 3 draw, the shares run's check of word 178
-  that catches one of them, and why the top's pins cannot show the other three.
-- ``survivor_proofs.rst``: the four survivors of the seed 3 draw checked with the equivalence checker, with
-  mutant 10 proved behind the core reset path, 0 disproved at the rule state and 25 and 27 undecided.
+  that catches one of them, why the top's pins cannot show the other three, and the equivalence proofs that
+  left those three undecided.
+- ``survivor_proofs.rst``: the cluster's and the top's survivors of the seed 3 draw checked with the equivalence
+  checker: cluster 10 proved behind the core reset path only with the unset registers chosen after the first
+  reset, top 0 disproved at the rule state, and top 25 and 27 undecided.
