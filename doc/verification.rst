@@ -289,6 +289,30 @@ At a release only the design's own bench counts, and the first two stay survivor
 
 The dispatch's draw with seed 3 left four survivors to the design's bench (run record Dispatch survivors of the seed 3 draw). The address bit 7 check of the shares run catches survivor 28, a bank address bit of cluster 1 stuck at 0. The other three cannot be seen at the top's pins. Survivor 25 changes a threshold write only while it waits for an issue credit, and a table write starts only when the block is idle, with every credit back. Survivor 102 differs from the design only in the first cycle of a core reset. Survivor 107 takes the command's cluster an edge early, and the host holds table_cluster from the edge before table_valid to the end of the command, as it does the address of dispatch survivor 10. With the check, sign-off's mutant check of the dispatch on 308726f caught 29 of 30 and 18 of 20 by the design's bench, and 19 of 20 with the dispatch's own bench.
 
+Every survivor of the seed 3 draw was then tried with the equivalence checker, on the smallest unit that holds the mutant behind the top's own core reset path, so that each core reset lasts at least 13 clk edges (run records Survivor proofs and Dispatch survivors of the seed 3 draw). None is proved outright, so all stay survivors:
+
+==============  ======================================================  ===============================================
+Survivor        Change                                                  Equivalence check
+==============  ======================================================  ===============================================
+cluster 10      the collector's end_10 without its reset                equal only where the registers that no reset
+                                                                        sets are chosen after the first reset;
+                                                                        undecided without that
+top 0           the stored result of entry 48, cluster 0 lane 4,        differs at the rule state, whose ports do not
+                read as 0                                               carry the rule that every enable is swept
+top 5           the dispatch's idle flag held at 1                      not tried; the interface specification leaves
+                                                                        free the cycle in which the walker takes an
+                                                                        event (section Control and status)
+top 25          lane 6 of cluster 0 reads its entry on every word       undecided at the top with the clusters as
+                                                                        black boxes
+top 27          false evaluations counted while armed, cluster 1 lane   undecided at the rule state
+                5
+dispatch 25     the command beat after command_done held at 1           undecided
+dispatch 102    credit_returned of issue port 3 without its reset       undecided
+dispatch 107    table_valid inverted in the command's cluster           undecided
+==============  ======================================================  ===============================================
+
+Top survivor 5 shows only in the few cycles between the walker taking an event and its first word reaching a cluster, when a STATUS read shows the block idle. The interface specification now states that this order is free, because software reads IDLE only after a disable, when the walker takes no event, so the survivor is kept with that reason and no test.
+
 Weaknesses known by reasoning
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
