@@ -28,6 +28,9 @@ The files are ``build/LEVEL/final/LEVEL.def``, and ``build/trg_top_eco/final/trg
 change. The release run's sums were not written down, so the layouts are compared with the release through the
 sign-off figures below, which are equal to the last digit.
 
+The clean checkout of release 1.0.1 (7e92437, ``make signoff`` from an empty build folder on 2026-12-23, run
+record Release 1.0.1) gave the same four sums, so its layouts are those of this rebuild and of release 1.0.
+
 Partition sign-off
 ------------------
 
