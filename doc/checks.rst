@@ -523,4 +523,16 @@ Check                  Bad input                                       Expected 
 ``clock_tree``         ``skewed_tree.v``: one branch of 40 buffers     ``FAIL  clock_tree SS insertion 971.7 ps``
 ``scan_shift``         ``se_tied_low.v``: a flop whose scan enable is  ``FAIL  chain 1: ... bits wrong``
                        tied low
+``mutant_catches``     ``before.csv`` and ``after.csv``: a control     ``FAIL  1 mutants caught before``
+                       mutant caught by the shares run, then missed
 =====================  ==============================================  ============================================
+
+Mutant comparison
+-----------------
+
+``scripts/compare_mutant_catches.py BEFORE AFTER --design FILE`` reads the ``mutants/mutants.csv`` of two
+sign-off mutant runs of one draw, before and after a change to the design's bench, and fails when a mutant
+that a run of the design's bench caught (or hung) before is not caught by one after. It takes the bench's runs
+from the level's design file, so a catch by an extra bench does not count, as at a release. Two runs that drew
+different mutants, an empty or unreadable file and a row without its fields are failures. It prints the
+mutants gained as well.
