@@ -67,3 +67,8 @@ Records
 - ``survivor_proofs.rst``: the cluster's and the top's survivors of the seed 3 draw checked with the equivalence
   checker: cluster 10 proved behind the core reset path only with the unset registers chosen after the first
   reset, top 0 disproved at the rule state, and top 25 and 27 undecided.
+- ``bench_time.rst``: where the design's bench spends its time (72% in table writes, none of them wasted),
+  sign-off's bench check before and after, and the mutants of three draws at every level before and after
+  the release 1.0.1 bench, with no catch lost.
+- ``release_1_0_1.rst``: release 1.0.1, the ``make signoff`` run from a clean checkout of 7e92437 with the
+  final DEFs of release 1.0, and the ``--release`` run of every level on the same layouts.
