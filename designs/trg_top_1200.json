@@ -1,0 +1,129 @@
+{
+  "top": "trg_top",
+  "files": [
+    "rtl/trg_pkg.sv",
+    "rtl/trg_cluster_pkg.sv",
+    "rtl/trg_ahb_slave.sv",
+    "rtl/trg_clock_gate.sv",
+    "rtl/trg_cluster.sv",
+    "rtl/trg_cluster_issue.sv",
+    "rtl/trg_collector.sv",
+    "rtl/trg_control.sv",
+    "rtl/trg_core_reset.sv",
+    "rtl/trg_dispatch.sv",
+    "rtl/trg_dispatch_command.sv",
+    "rtl/trg_dispatch_issue.sv",
+    "rtl/trg_event_port.sv",
+    "rtl/trg_fabric_reset.sv",
+    "rtl/trg_fire_fifo.sv",
+    "rtl/trg_fire_port.sv",
+    "rtl/trg_host.sv",
+    "rtl/trg_ingress.sv",
+    "rtl/trg_lane.sv",
+    "rtl/trg_merge.sv",
+    "rtl/trg_merge_queue.sv",
+    "rtl/trg_rule_state.sv",
+    "rtl/trg_sram_256x128.sv",
+    "rtl/trg_sram_256x64.sv",
+    "rtl/trg_sram_64x28.sv",
+    "rtl/trg_sync.sv",
+    "rtl/trg_top.sv",
+    "rtl/trg_walker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "trg_tb",
+    "files": [
+      "model/trg_model_pkg.sv",
+      "tb/trg_feature_engine.sv",
+      "tb/trg_order_encoder.sv",
+      "tb/trg_ahb_master.sv",
+      "tb/trg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 37,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=shares",
+      "+test=rules",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=table_reset",
+      "+test=reconfigure",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/trg_model_pkg.sv",
+  "macros": [
+    {
+      "name": "trg_dispatch",
+      "design": "designs/trg_dispatch.json"
+    },
+    {
+      "name": "trg_cluster",
+      "design": "designs/trg_cluster.json"
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "tb/macros/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "tb/macros/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeram7_64x28",
+      "model": "tb/macros/fakeram7_64x28.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/trg_top/config.mk",
+    "sdc": [
+      "constraints/trg_top_1200.func.sdc",
+      "constraints/trg_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_interval_cycles",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/interface.rst",
+      "doc/plan.rst"
+    ]
+  }
+}
