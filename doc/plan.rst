@@ -130,3 +130,49 @@ Late change
 -----------
 
 The late change is designed in now. The event and fire port registers are top-level cells next to their pins, with no logic between a pin and its register. The fire port registers sit at the north end of the east edge, so moving the fire link to the east half of the north edge moves pins and a few registers only. That keeps the change inside its 4% of top and dispatch instances, with no clock cell touched.
+
+1200 MHz grade
+--------------
+
+The 1200 MHz grade is the base revision built again with clk at 0.833 ns. It keeps the block outline, the pins, the partition outlines, the supply grid and the bumps, so it fits the same place on the chip as the base. hclk stays at 2.5 ns and scan shift at 10 ns. The block's own port budgets stay in ps, because the neighbours' delays do not shrink with the period. Every other target of the base holds as well: the uncertainty and derates, hold at FF, the insertion and skew caps of section Clock, the SLVT share, the IR shares of section Power, the first-fire bound and one event per cycle. The late change stays at 1.05 GHz and has no grade.
+
+You build the grade with ``make GRADE=1200`` and the usual targets, into ``build/grade_1200/``, and sign it off with the configurations ``trg_cluster_1200``, ``trg_dispatch_1200`` and ``trg_top_1200``. Their power takes the SRAM estimates of section Power scaled by 1200/1050, that is 2.75 mW for a 256x128, 1.6 mW for a 256x64 and 0.58 mW for a 64x28. The port budgets and crossing bounds that follow from the period are derived in the timing constraints guide, section 1200 MHz grade.
+
+The means are taken in this order:
+
+1. Vt and sizing on the failing cones, at placement and again after routing.
+2. Placement within the same outlines: the registers that take SRAM read data at the SRAM's pin edge, short scan_out routes with their chain-end buffers at the top, and the issue and credit registers at their pins.
+3. Clock: SRAM clock pins earlier, within the insertion and skew caps.
+4. RTL, only where a timing report gives the reason, and selected by a parameter whose base value leaves the base netlist as released.
+
+RTL changes cost cycles. A register after the threshold SRAM adds one cycle to the first fire. A register stage on an issue link adds one cycle to the first fire and one to the link's credit loop, which takes about 5 edges against the 8 issue credits today.
+
+The grade starts from release 1.0.1's routed layouts timed at 0.833 ns with the grade's constraints (``runs/grade_1200_start.rst``). The worst setup slack at SS of each class is listed below. No level misses hold at FF.
+
+========  ================================================  ========  =========
+Level     Paths                                             Slack     Endpoints
+========  ================================================  ========  =========
+cluster   threshold SRAM rd_out to a term's force register  -70.3 ps  160
+cluster   fire records to the collector                     -48.9 ps  105
+cluster   scan_in ports                                     -46.2 ps  11
+cluster   rule-state loop                                   -35.8 ps  374
+cluster   issue words at the cluster's input                -8.6 ps   42
+dispatch  ingress read pointer to the head event register   -58.7 ps  108
+dispatch  scan_in ports                                     -30.9 ps  3
+dispatch  issue_credit input                                -29.4 ps  5
+dispatch  table_* control inputs                            -23.5 ps  19
+top       dispatch issue_word to cluster 3's issue_word     -6.3 ps   1
+flat      threshold SRAM class of the four clusters         -70.3 ps  640
+flat      dispatch ingress                                  -58.7 ps
+flat      dispatch issue word into cluster 3                -7.3 ps
+========  ================================================  ========  =========
+
+The partitions are timed alone and the top with the released partition views. The estimates made before this run were about -70 ps for the cluster, -29 ps for the dispatch, +2 ps for the top and -83 ps flat, so the dispatch's ingress and the top's issue link came out worse than expected and the flat figure better.
+
+The risks of the grade are these:
+
+- Static IR drop rises with the frequency. Scaled by 1200/1050 from the base, the cluster's VSS reads about 0.87% of its 1.0% share (0.76%, ``runs/signoff_closure.rst``), the top grid's stand-in about 1.22% of its 2.0% (1.07%, ``runs/release_1_0_1.rst``), and the levels together about 1.9% of the 3%. Low-Vt leakage adds little at the typical corner that sign-off's power uses. An SLVT NAND2xp5 leaks about 6.7 nW there, so 35% SLVT adds well under 1 mW.
+- The top's IR items stay open as tool items, with ``make check-top-grid-drop`` as the stand-in.
+- Faster cells need more hold repair at FF, in partitions that start at 62% utilization.
+- A rebuilt cluster changes the timing of its scan_out and issue ports as the top sees them.
+- The SRAMs have only a typical view with a 10% derate, so the SRAM paths stay estimates.
