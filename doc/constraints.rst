@@ -192,3 +192,75 @@ Checking the constraints
 ``signoff run signoff/LEVEL.toml --early NETLIST`` reads both modes at every corner with ideal clocks and checks the periods, derates, port budgets, drivers and loads, that every endpoint is constrained, that every exception has a reason and matches paths, and that nothing is a blanket. Both partitions pass it on their placed layouts. The top passes it on its placed layout with the partitions read by their views of the slow, typical and fast corners, so the paths into and out of them are judged too.
 
 The crossings check was run on the top's synthesized netlist and found every crossing listed, with its synchronizer or qualifier in place, in both modes. Slack, clock latency, the reference pins and the crossings in the scan-stitched layout are judged only by a whole run.
+
+1200 MHz grade
+--------------
+
+The 1200 MHz grade (the plan, section 1200 MHz grade) has functional files of its own. Each sources ``constraints/grade_1200.tcl``, which sets the period to 833 ps and derives every budget that depends on it, and is otherwise arranged as the base files are. The shift files are the base's, because shift runs at 10 ns in both grades.
+
+============  =================  ==========================================  ==========================================  ======================================
+Level         Configuration      Functional mode                             Layout flow                                 Scan shift
+============  =================  ==========================================  ==========================================  ======================================
+trg_top       trg_top_1200       ``constraints/trg_top_1200.func.sdc``       ``constraints/trg_top_1200.flow.sdc``       ``constraints/trg_top.shift.sdc``
+trg_dispatch  trg_dispatch_1200  ``constraints/trg_dispatch_1200.func.sdc``  ``constraints/trg_dispatch_1200.flow.sdc``  ``constraints/trg_dispatch.shift.sdc``
+trg_cluster   trg_cluster_1200   ``constraints/trg_cluster_1200.func.sdc``   ``constraints/trg_cluster_1200.flow.sdc``   ``constraints/trg_cluster.shift.sdc``
+============  =================  ==========================================  ==========================================  ======================================
+
+The top's port budgets are those of section Ports of the top. They are times set by the neighbours, not shares of the period, so they do not change with the grade.
+
+Budgets
+~~~~~~~
+
+The partition budgets follow the derivation of section Ports of the partitions. The top's transport ``D`` keeps its 322 ps, because the top's wires between partition pins are the base's, and the two partition sides share what the shorter period leaves.
+
+============================================  =================  =========================
+Share, functional mode                        Base               1200 MHz grade
+============================================  =================  =========================
+period less setup uncertainty                 952 - 30 = 922 ps  833 - 30 = 803 ps
+top transport D                               322 ps             322 ps
+partition side S                              300 ps             (803 - 322) / 2 = 240.5 ps
+port delay S + D                              622 ps             562.5 ps
+scan port delay                               622 ps             622 ps
+left inside a partition behind a scan port    300 ps             181 ps
+crossing bound between clk and hclk           952 ps             833 ps
+============================================  =================  =========================
+
+The partitions' scan ports keep the base's 622 ps. In the functional mode the top holds its scan_out ports to the block's 380 ps whatever the period, and the top's route from cluster 0's scan_out already takes about 219 ps, so the route keeps the base's 242 ps and the partition gives up the difference inside. The configurations hold every functional port to at least 562.5 ps, which the scan ports' 622 ps meets.
+
+Every crossing of the top is bounded to one core period, 833 ps. The reasons of section Exceptions still hold, because they count edges, not time. The command words are loaded two clk edges after the first synchronizer stage catches the request, and the response two hclk edges after the acknowledge is caught, so one core period of delay leaves both settled.
+
+Failing classes
+~~~~~~~~~~~~~~~
+
+The classes that miss at 0.833 ns (the plan, section 1200 MHz grade) have these budgets. Every budget is after the 30 ps of setup uncertainty, and the cells on each path take the 5% late derate.
+
+=================================================  ========  ========  ==================================================
+Paths                                              Level     Budget    Fixed cost
+=================================================  ========  ========  ==================================================
+threshold SRAM rd_out to a term's force register   cluster   803 ps    SRAM clock to rd_out, 218 ps x 1.10 = 240 ps
+rule-state loop, fire records to the collector     cluster   803 ps
+ingress read pointer to the head event register    dispatch  803 ps
+issue words, issue_credit and table_* inputs       both      240.5 ps  wire from the pin and the register's setup
+scan_in ports                                      both      181 ps    hold buffers at FF
+=================================================  ========  ========  ==================================================
+
+The SRAM arc takes 10% because the SRAMs have only a typical view, so the SRAM class stays an estimate even when it closes.
+
+Clock
+~~~~~
+
+The insertion and skew caps of section Clock insertion delay stand, and the SRAM clock pins may be moved earlier within them.
+
+The first build of the grade (synthesis at 0.833 ns and the stock flow with the grade's constraints, ``runs/grade_1200.rst``) closed both partitions alone to within a few ps. The cluster's only setup misses were its scan_in paths, at -33.4 ps. Such a path has 181 ps inside the partition, needs hold buffers at FF, and ends at an ungated register. That register's clock arrived 56 ps before the mean at SS and 25 ps after it at FF. The 640 clock gates were ``ICGx1_ASAP7_75t_R``, as ``trg_clock_gate`` instantiates them, inside an LVT tree, and an RVT gate slows more from FF to SS than the LVT buffers around it, so the gated registers that set the mean moved against the ungated ones.
+
+The grade's flow therefore swaps every gate for ``ICGx1_ASAP7_75t_L``, its LVT twin of the same footprint, before the tree is built (``flow/scripts/grade_cts_prepare.tcl``). The worst scan_in path then reads -0.2 ps for setup and -2.8 ps for hold, which are left to the ECO stage on the routed database.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT cells go onto the failing cones, at placement and again after routing, and LVT is free. The cap is 35% of the block's standard cells, counted by ``slvt_share`` (the project checks guide, section Cells and threshold voltages). Release 1.0.1 uses 1.7% (``runs/release_1_0_1.rst``).
+
+Hold and IR drop
+~~~~~~~~~~~~~~~~
+
+The lower-Vt cells are faster at FF as well, so the grade needs more hold repair than the base, in partitions that start at 62% utilization. The margins of section Hold margin apply unchanged. A rebuilt cluster moves the timing of its scan_out and issue ports, so the top must be timed with the grade's partition views and judged again in flat timing. The static drop rises with the frequency, while the low-Vt leakage adds little at the typical corner that sign-off's power uses. The figures are in the plan, section 1200 MHz grade.
