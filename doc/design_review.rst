@@ -5,6 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 
 The run names refer to the testbench runs in ``design.json`` and the directed cases listed in ``doc/verification.rst``.
 
+Items 12 to 15 are findings on the plan of the 1200 MHz grade (the plan, section 1200 MHz grade). Their runs are the timing of release 1.0.1's layouts at 0.833 ns (``runs/grade_1200_start.rst``) and the grade's closure and sign-off (``runs/grade_1200.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 34 18
@@ -99,3 +101,23 @@ The run names refer to the testbench runs in ``design.json`` and the directed ca
      - minor
      - The address phase is captured in registers that the fabric reset does not clear, and hreadyout stays low until the slave leaves reset and serves it.
      - run ``fabric_reset``
+   * - 12
+     - Partition port budgets carried over as the base's 622 ps charge the shorter period to both sides of a cut, so each side keeps 803 - 622 = 181 ps instead of about 240 ps. The cluster's issue_credit output goes from +97.8 ps to -21.2 ps, the dispatch's credit input to -88.5 ps, and the issue-path limit from register to pin from 220 um to 77 um, against 154 um routed.
+     - serious
+     - The budgets are derived again from the period in ``constraints/grade_1200.tcl``, which puts 562.5 ps outside every functional partition port.
+     - the grade's sign-off of each partition, flat timing and the issue-path check at the grade's limits (``runs/grade_1200.rst``)
+   * - 13
+     - The plan takes the event counter for the top's worst path, but in the functional mode it is cluster 0's scan_out to the block's scan_out pin (+120.8 ps at 0.952 ns in release 1.0.1, about +2 ps at 0.833 ns). A rebuilt cluster with slower scan_out timing fails the top.
+     - serious
+     - The partitions' scan ports keep 622 ps, and the top's scan_out routes and chain-end buffers join the placement means.
+     - the grade's top sign-off and flat timing, functional mode, output paths (``runs/grade_1200_start.rst``, ``runs/grade_1200.rst``)
+   * - 14
+     - The plan's flat row named an older run's path and left out the links between partitions. Release 1.0.1's worst flat path is the cluster's SRAM read path (+48.7 ps). In the routed flat run of 0100153 the dispatch's issue words into clusters 1 and 3 had +117.4 ps, about -2 ps at 0.833 ns, and its ingress write pointer +35.7 ps, about -83 ps.
+     - minor
+     - A row for each class of path, the links included. A register stage on an issue link counts against the 18-cycle bound and the 8 issue credits.
+     - flat timing of the grade, every class of boundary path (``runs/grade_1200_start.rst``, ``runs/grade_1200.rst``)
+   * - 15
+     - The plan named the leakage of low-Vt cells at 100 C as the IR risk, but sign-off's power is taken at the typical corner, so the effect that binds is the frequency.
+     - minor
+     - The risk is restated.
+     - the grade's IR checks and the top grid's stand-in, ``make check-top-grid-drop`` (``runs/grade_1200.rst``)
