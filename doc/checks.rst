@@ -388,6 +388,29 @@ finished, and reports both in about 5 s. ``make report-issue-paths-bad-input`` s
 with ``FAIL  issue_paths cluster 1 register to pin 478.6 um``. The targets are in ``flow/issue_paths.mk``, and
 ``runs/dispatch_issue_paths.rst`` records the figures.
 
+At the 1200 MHz grade the same derivation takes ``S`` = 240.5 ps and 803 ps for the SRAM path (the constraints
+guide, section 1200 MHz grade). ``make GRADE=1200 report-issue-paths`` applies these limits to the grade's
+dispatch.
+
+==================================================  ===============  ===============  ==================
+Slow corner, 1200 MHz grade                         Register to pin  Pin to register  SRAM to register
+==================================================  ===============  ===============  ==================
+budget                                              240.5 ps         240.5 ps         803 ps
+clock offset from the mean                          14 ps            14 ps            14 ps
+``SDFHx1_ASAP7_75t_R`` clock to QN                  104 ps
+SRAM clock to ``rd_out``                                                              240 ps
+three gates of the worst cone                                                         178 ps
+``SDFHx1_ASAP7_75t_R`` setup                                         36 ps
+left for the wire                                   122.5 ps         190.5 ps         371 ps
+length at 0.82 ps/um                                149 um           232 um           452 um
+limit                                               149 um           230 um           450 um
+==================================================  ===============  ===============  ==================
+
+At the grade the SRAM limit is shorter than the dispatch's half perimeter, so a placement inside the outline
+can break it. The register-to-pin limit is also below the longest paths of release 1.0.1's dispatch (153.8 um
+and 154.3 um, ``runs/release_1_0_1.rst``), so the grade's placement must bring the issue registers nearer
+their pins.
+
 Results
 -------
 
