@@ -6,7 +6,13 @@ include $(TOOLS_DIR)/equiv.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-BUILD := build
+
+# Speed grade: empty for the base revision at 1.05 GHz, 1200 for the 1.2 GHz grade, which builds in a
+# folder of its own from the same RTL with its own functional constraints and flow settings
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/grade_$(GRADE))
+GRADE_INPUTS := $(if $(GRADE),constraints/grade_$(GRADE).tcl)
 LEVELS := trg_cluster trg_dispatch trg_top
 PARTITIONS := trg_cluster trg_dispatch
 STAGE := $(PYTHON) scripts/run_stage.py
@@ -19,9 +25,9 @@ THREADS ?= 8
 RTL := rtl/trg_pkg.sv $(filter-out rtl/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Constraints by level; a run may name other files
-SDC_trg_cluster ?= constraints/trg_cluster.func.sdc
-SDC_trg_dispatch ?= constraints/trg_dispatch.func.sdc
-SDC_trg_top ?= constraints/trg_top.func.sdc
+SDC_trg_cluster ?= constraints/trg_cluster$(GRADE_SUFFIX).func.sdc
+SDC_trg_dispatch ?= constraints/trg_dispatch$(GRADE_SUFFIX).func.sdc
+SDC_trg_top ?= constraints/trg_top$(GRADE_SUFFIX).func.sdc
 SHIFT_SDC_trg_cluster ?= constraints/trg_cluster.shift.sdc
 SHIFT_SDC_trg_dispatch ?= constraints/trg_dispatch.shift.sdc
 SHIFT_SDC_trg_top ?= constraints/trg_top.shift.sdc
@@ -71,7 +77,7 @@ define synth_rules
 synth-$(1):
 	@mkdir -p $(BUILD)/$(1)/synth
 	@$(STAGE) --stamp $(BUILD)/$(1)/synth.stamp \
-	  --inputs $(RTL) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SDC_$(1)) \
+	  --inputs $(RTL) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SDC_$(1)) $(GRADE_INPUTS) \
 	  --value "$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES_$(1))" --value "$$$$($(SYNTH_VERSION))" \
 	  --outputs $(BUILD)/$(1)/synth/synth.v -- \
 	  env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_FILES="$(RTL)" SYNTH_SDC=$(SDC_$(1)) \
@@ -85,22 +91,25 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # Layout of one level in OpenROAD-flow-scripts; each stage keeps its database and a DEF under build/LEVEL
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 ORFS_REPORTS = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
-ORFS_RUN = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) NUM_CORES=$(THREADS) \
+ORFS_RUN = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) NUM_CORES=$(THREADS) \
   SDC_FILE=$(abspath $(FLOW_SDC_$(1))) $(ORFS_EXTRA_$(1))
-FLOW_SDC_trg_cluster ?= constraints/trg_cluster.flow.sdc
-FLOW_SDC_trg_dispatch ?= constraints/trg_dispatch.flow.sdc
-FLOW_SDC_trg_top ?= constraints/trg_top.flow.sdc
+FLOW_CONFIG = flow/$(1)/$(if $(GRADE),grade_$(GRADE),config).mk
+FLOW_SDC_trg_cluster ?= constraints/trg_cluster$(GRADE_SUFFIX).flow.sdc
+FLOW_SDC_trg_dispatch ?= constraints/trg_dispatch$(GRADE_SUFFIX).flow.sdc
+FLOW_SDC_trg_top ?= constraints/trg_top$(GRADE_SUFFIX).flow.sdc
 
 # Inputs of each stage beyond the stage before it
-FLOW_INPUTS = flow/common.mk flow/floorplan.mk flow/$(1)/config.mk $(COMMON_SCRIPTS) $(LEVEL_SCRIPTS_$(1)) $(TOOLS_DIR)/tools.mk
+FLOW_INPUTS = flow/common.mk flow/floorplan.mk flow/$(1)/config.mk $(COMMON_SCRIPTS) $(LEVEL_SCRIPTS_$(1)) $(TOOLS_DIR)/tools.mk \
+  $(if $(GRADE),$(FLOW_CONFIG) flow/grade_$(GRADE).mk $(GRADE_INPUTS))
 COMMON_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl port_buffers.tcl place_finish.tcl dont_use.tcl write_def.tcl)
 LEVEL_SCRIPTS_trg_cluster := $(addprefix flow/scripts/,cluster_macros.tcl cluster_pins.tcl pdn_partition.tcl)
 LEVEL_SCRIPTS_trg_dispatch := $(addprefix flow/scripts/,dispatch_macros.tcl dispatch_pins.tcl pdn_partition.tcl)
 LEVEL_SCRIPTS_trg_top := $(addprefix flow/scripts/,top_macros.tcl top_pins.tcl top_regions.tcl pdn_top.tcl top_route_layers.tcl)
-CTS_INPUTS := flow/clock.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl
-GRT_INPUTS := flow/route.mk
-ROUTE_INPUTS := flow/route.mk
-FINAL_INPUTS := flow/route.mk flow/scripts/final_prepare.tcl
+CTS_INPUTS := flow/clock.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl \
+  $(if $(GRADE),flow/grade_$(GRADE).clock.mk flow/scripts/grade_cts_prepare.tcl)
+GRT_INPUTS := flow/route.mk $(if $(GRADE),flow/grade_$(GRADE).route.mk)
+ROUTE_INPUTS := $(GRT_INPUTS)
+FINAL_INPUTS := $(GRT_INPUTS) flow/scripts/final_prepare.tcl
 
 # Partition views: one Liberty file a corner, each written in a session of its own, and the abstract
 VIEW_STAGE ?= final
@@ -165,11 +174,12 @@ route-$(1): grt-$(1)
 	  --outputs $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.def -- \
 	  bash -c '$(call orfs_stage,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)'
 
-final-$(1): route-$(1)
+final-$(1): $(if $(GRADE),repair_route,route)-$(1)
 	@$(STAGE) --stamp $(BUILD)/$(1)/final.stamp \
-	  --inputs $(BUILD)/$(1)/route.stamp $(FINAL_INPUTS) \
+	  --inputs $(BUILD)/$(1)/$(if $(GRADE),repair_route,route).stamp $(FINAL_INPUTS) \
 	  --outputs $(addprefix $(BUILD)/$(1)/final/$(1).,odb def v spef sdc gds) -- \
-	  bash -c '$(call orfs_stage,$(1),final,do-finish do-gds,6_final.odb) && \
+	  bash -c '$(if $(GRADE),cp $(BUILD)/$(1)/repair_route.odb $(ORFS_RESULTS)/5_route.odb && \
+	    cp $(BUILD)/$(1)/repair_route.sdc $(ORFS_RESULTS)/5_route.sdc && )$(call orfs_stage,$(1),final,do-finish do-gds,6_final.odb) && \
 	    mkdir -p $(BUILD)/$(1)/final && \
 	    for kind in odb def v spef sdc gds; do cp $(ORFS_RESULTS)/6_final.$$$$kind $(BUILD)/$(1)/final/$(1).$$$$kind; done'
 
@@ -182,12 +192,12 @@ image-$(1):
 flow-check-$(1):
 	@mkdir -p $(BUILD)/$(1)/check/shift
 	@LEVEL=$(1) STAGE=$(CHECK_AT) ODB=$(BUILD)/$(1)/$(CHECK_AT).odb SDC=$(SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
-	  DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt SPEF=$(CHECK_SPEF_$(CHECK_AT)) \
+	  DRC_REPORT=$(ROUTE_DRC_REPORT) SPEF=$(CHECK_SPEF_$(CHECK_AT)) \
 	  FIGURES=$(BUILD)/$(1)/check/figures.txt REPORT_DIR=$(BUILD)/$(1)/check \
 	  $(PNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/flow_check.log 2>&1; \
 	  status=$$$$?; grep -E "^(pass|FAIL|note)" $(BUILD)/$(1)/check/flow_check.log; \
 	  LEVEL=$(1) STAGE=$(CHECK_AT) ODB=$(BUILD)/$(1)/$(CHECK_AT).odb SDC=$(SHIFT_SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
-	  DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt SPEF=$(CHECK_SPEF_$(CHECK_AT)) \
+	  DRC_REPORT=$(ROUTE_DRC_REPORT) SPEF=$(CHECK_SPEF_$(CHECK_AT)) \
 	  FIGURES=$(BUILD)/$(1)/check/shift/figures.txt REPORT_DIR=$(BUILD)/$(1)/check/shift \
 	  $(PNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/shift/flow_check.log 2>&1 || status=1; \
 	  grep -E "^FAIL" $(BUILD)/$(1)/check/shift/flow_check.log | sed 's/^FAIL /FAIL  shift:/'; \
@@ -200,11 +210,12 @@ early-$(1):
 
 abstract-$(1): $(VIEW_STAGE)-$(1)
 	@$(STAGE) --stamp $(BUILD)/$(1)/abstract.stamp \
-	  --inputs $(BUILD)/$(1)/$(VIEW_STAGE).stamp $(SDC_$(1)) flow/scripts/write_views.tcl $(TOOLS_DIR)/tools.mk \
+	  --inputs $(BUILD)/$(1)/$(VIEW_STAGE).stamp $(SDC_$(1)) $(GRADE_INPUTS) flow/scripts/write_views.tcl $(TOOLS_DIR)/tools.mk \
 	  --value "$(VIEW_STAGE)" \
 	  --outputs $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(1),$(corner))) $(BUILD)/$(1)/abstract/$(1).lef -- \
 	  bash -c 'mkdir -p $(BUILD)/$(1)/abstract && \
 	    grep -v "^[[:space:]]*set_driving_cell" $(SDC_$(1)) > $(BUILD)/$(1)/abstract/$(1).views.sdc && \
+	    $(if $(GRADE_INPUTS),cp $(GRADE_INPUTS) $(BUILD)/$(1)/abstract/ &&) \
 	    for corner in $(VIEW_CORNERS); do \
 	      echo "abstract-$(1): $$$$corner view"; \
 	      case $$$$corner in slow) libs="$(call corner_libs,SS)"; lib=$(1).lib; lef=$(BUILD)/$(1)/abstract/$(1).lef ;; \
@@ -218,6 +229,37 @@ abstract-$(1): $(VIEW_STAGE)-$(1)
 	    done'
 endef
 CHECK_AT ?= final
+ROUTE_DRC_REPORT = $(if $(GRADE),$(BUILD)/$(1)/repair_route_drc.rpt,$(ORFS_REPORTS)/5_route_drc.rpt)
+
+# The grade's repair of each routed level against its extracted wires, then a route of the nets that it
+# touched, between the route and final stages: $(1) level, $(2) stage, $(3) stage before
+REPAIR_INPUTS := flow/scripts/grade_repair.tcl flow/scripts/eco_load.tcl flow/scripts/eco_route.tcl \
+  $(if $(GRADE),flow/grade_$(GRADE).route.mk)
+define repair_rules
+.PHONY: $(2)-$(1) $(2)_route-$(1)
+$(2)-$(1): $(3)-$(1)
+	@$(STAGE) --stamp $(BUILD)/$(1)/$(2).stamp --inputs $(BUILD)/$(1)/$(3).stamp $(REPAIR_INPUTS) \
+	  --outputs $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).nets -- \
+	  bash -c 'env ECO_IN=$(abspath $(BUILD)/$(1)/$(3).odb) ECO_OUT=$(abspath $(BUILD)/$(1)/$(2).odb) \
+	      ECO_NETS=$(abspath $(BUILD)/$(1)/$(2).nets) ECO_SDC=$(abspath $(FLOW_SDC_$(1))) \
+	      $(ORFS_RUN) run RUN_SCRIPT=$(abspath flow/scripts/grade_repair.tcl) RUN_LOG_NAME_STEM=$(2) \
+	      > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	    grep -h "^eco\|^grade_repair" $(BUILD)/$(1)/$(2).log'
+
+$(2)_route-$(1): $(2)-$(1)
+	@$(STAGE) --stamp $(BUILD)/$(1)/$(2)_route.stamp --inputs $(BUILD)/$(1)/$(2).stamp $(REPAIR_INPUTS) \
+	  --outputs $(BUILD)/$(1)/$(2)_route.odb $(BUILD)/$(1)/$(2)_route.def $(BUILD)/$(1)/$(2)_route.sdc -- \
+	  bash -c 'env ECO_IN=$(abspath $(BUILD)/$(1)/$(2).odb) ECO_OUT=$(abspath $(BUILD)/$(1)/$(2)_route.odb) \
+	      ECO_NETS=$(abspath $(BUILD)/$(1)/$(2)_route.nets) ECO_SDC=$(abspath $(FLOW_SDC_$(1))) \
+	      ECO_TOUCHED=$(abspath $(BUILD)/$(1)/$(2).nets) ECO_DRC_REPORT=$(abspath $(BUILD)/$(1)/$(2)_route_drc.rpt) \
+	      ECO_ROUTE_SDC=$(abspath $(BUILD)/$(1)/$(2)_route.sdc) \
+	      $(ORFS_RUN) run RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=$(2)_route \
+	      > $(BUILD)/$(1)/$(2)_route.log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2)_route.log; exit 1; }; \
+	    grep -h "^eco" $(BUILD)/$(1)/$(2)_route.log; \
+	    IN_ODB=$(BUILD)/$(1)/$(2)_route.odb OUT_DEF=$(BUILD)/$(1)/$(2)_route.def $(PNR_CMD) flow/scripts/write_def.tcl \
+	      > $(BUILD)/$(1)/$(2)_route_def.log 2>&1'
+endef
+$(if $(GRADE),$(foreach level,$(LEVELS),$(eval $(call repair_rules,$(level),repair,route))))
 CHECK_SPEF_final = $(BUILD)/$(1)/final/$(1).spef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
@@ -304,6 +346,17 @@ signoff: final
 signoff-levels:
 	@status=0; for level in $(LEVELS) trg_top_eco; do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	done; exit $$status
+
+# Sign-off of the 1200 MHz grade alone, partitions first, each run recorded under the grade's names
+.PHONY: signoff-grade signoff-grade-levels
+signoff-grade:
+	$(MAKE) --no-print-directory GRADE=1200 final
+	$(MAKE) --no-print-directory signoff-grade-levels
+
+signoff-grade-levels:
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$${level}_1200.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	done; exit $$status
 
 project-checks:

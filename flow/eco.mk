@@ -21,8 +21,10 @@ ECO_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/trg_top/config.mk) NUM_CORE
   check-eco check-eco-bad-input check-eco-flat-timing check-eco-clock-tree signoff-trg_top_eco
 eco: eco-final
 
-# Every build of the levels ends with the revision, so that make signoff rebuilds it too
+# Every build of the base's levels ends with the revision, so that make signoff rebuilds it too
+ifeq ($(GRADE),)
 final: eco-final
+endif
 
 # Copy the base's routed top once its final stage has finished, and note the partition views beside it
 eco-start: final-trg_top
