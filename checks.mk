@@ -4,6 +4,11 @@ include tools/checks.mk
 
 BUILD ?= build
 PYTHON ?= python3
+GRADE_SUFFIX ?=
+
+# Functional constraints of the grade being checked; shift is the same in every grade
+FLAT_SDC_func := constraints/trg_top$(GRADE_SUFFIX).func.sdc
+FLAT_SDC_shift := constraints/trg_top.shift.sdc
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= final
 CHECK_LEVELS := trg_top trg_dispatch trg_cluster
@@ -93,7 +98,7 @@ check-top-channels-bad-input:
 # draws a hardened partition's whole current at one point.
 check-top-grid-drop: $(COPIES)/trg_top.$(CHECK_STAGE).def
 	$(PYTHON) scripts/check_top_grid_drop.py --sources signoff/trg_top.bumps.toml --lef $(PARTITION_LEFS) \
-	  --power-csv runs/signoff.csv -- $<
+	  --power-csv runs/signoff.csv --record-suffix "$(GRADE_SUFFIX)" -- $<
 
 # One bump a net at the corner of a thin grid
 # A mutant caught by the design's bench before a bench change and missed after it
@@ -161,8 +166,9 @@ check-flat-timing: $(FLAT_INPUTS)
 	  mode=$${run%-*}; corner=$${run#*-}; folder=$(CHECKS)/flat_timing/$$run; mkdir -p $$folder; \
 	  echo "flat_timing: $$mode $$corner in $$folder"; \
 	  spefs="$(call flat_spefs,SS)"; [ $$corner = FF ] && spefs="$(call flat_spefs,FF)"; \
+	  sdc=$(FLAT_SDC_func); [ $$mode = shift ] && sdc=$(FLAT_SDC_shift); \
 	  MODE=$$mode CORNER=$$corner TOP=trg_top NETLISTS="$(CHECK_NETLISTS)" SPEFS="$$spefs" \
-	    ESTIMATED=$(FLAT_ESTIMATED) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SDC=constraints/trg_top.$$mode.sdc \
+	    ESTIMATED=$(FLAT_ESTIMATED) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SDC=$$sdc \
 	    REPORT_DIR=$$folder $(TIME_LIMIT) sta -no_splash -exit scripts/check_flat_timing.tcl > $$folder/flat_timing.log 2>&1 & \
 	done; wait; \
 	status=0; for run in $(FLAT_RUNS); do \
@@ -185,14 +191,14 @@ check-flat-timing-bad-input:
 report-hold-wire-spread: $(FLAT_INPUTS)
 	@$(JOINED_GUARD); $(STA_LOCK); folder=$(CHECKS)/flat_timing/func-FF-wires81; mkdir -p $$folder; \
 	MODE=func CORNER=FF TOP=trg_top NETLISTS="$(CHECK_NETLISTS)" SPEFS="$(call flat_spefs,FF)" NET_DELAY_EARLY=0.81 \
-	  ESTIMATED=$(FLAT_ESTIMATED) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SDC=constraints/trg_top.func.sdc \
+	  ESTIMATED=$(FLAT_ESTIMATED) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SDC=$(FLAT_SDC_func) \
 	  REPORT_DIR=$$folder $(TIME_LIMIT) sta -no_splash -exit scripts/check_flat_timing.tcl > $$folder/flat_timing.log 2>&1; \
 	sed -n '/^crossing/,$$p' $$folder/flat_timing.log; grep -E "^(PASS|FAIL)" $$folder/flat_timing.log || \
 	  { echo "FAIL  hold wire spread: no verdict, see $$folder/flat_timing.log"; exit 1; }
 
 # Clock insertion delay and skew of the whole block, from the top's clk pin, at both corners.
 # The stage must be one whose netlists hold the clock trees.
-CLOCK_CHECK = env CLOCK=clk LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 SDC=constraints/trg_top.func.sdc TOP=trg_top \
+CLOCK_CHECK = env CLOCK=clk LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 SDC=$(FLAT_SDC_func) TOP=trg_top \
   NETLISTS="$(CHECK_NETLISTS)" $(TIME_LIMIT) sta -no_splash -exit scripts/check_clock_tree.tcl
 
 check-clock-tree: $(FLAT_INPUTS)
@@ -211,7 +217,7 @@ check-clock-tree-partitions: $(FLAT_INPUTS)
 	@$(STA_LOCK); mkdir -p $(CHECKS)/clock_tree; \
 	for level in trg_cluster trg_dispatch; do for corner in SS FF; do \
 	  spef=$(call flat_spef,$$level,SS); [ $$corner = FF ] && spef=$(call flat_spef,$$level,FF); \
-	  CORNER=$$corner CLOCK=clk LATENCY_LIMIT_PS=330 SKEW_LIMIT_PS=60 SDC=constraints/$$level.func.sdc \
+	  CORNER=$$corner CLOCK=clk LATENCY_LIMIT_PS=330 SKEW_LIMIT_PS=60 SDC=constraints/$$level$(GRADE_SUFFIX).func.sdc \
 	    TOP=$$level NETLISTS=$(COPIES)/$$level.$(CHECK_STAGE).v SPEFS="- $$spef" \
 	    $(TIME_LIMIT) sta -no_splash -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree/$$level.$$corner.log 2>&1 & \
 	done; done; wait; \

@@ -400,10 +400,10 @@ clock offset from the mean                          14 ps            14 ps      
 ``SDFHx1_ASAP7_75t_R`` clock to QN                  104 ps
 SRAM clock to ``rd_out``                                                              240 ps
 three gates of the worst cone                                                         178 ps
-``SDFHx1_ASAP7_75t_R`` setup                                         36 ps
-left for the wire                                   122.5 ps         190.5 ps         371 ps
-length at 0.82 ps/um                                149 um           232 um           452 um
-limit                                               149 um           230 um           450 um
+``SDFHx1_ASAP7_75t_R`` setup                                         36 ps            36 ps
+left for the wire                                   122.5 ps         190.5 ps         335 ps
+length at 0.82 ps/um                                149 um           232 um           409 um
+limit                                               149 um           230 um           405 um
 ==================================================  ===============  ===============  ==================
 
 At the grade the SRAM limit is shorter than the dispatch's half perimeter, so a placement inside the outline

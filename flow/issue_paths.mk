@@ -9,8 +9,11 @@ ISSUE_PATHS_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 ISSUE_PATHS_LEFS := $(foreach vt,L R SL,$(ISSUE_PATHS_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(ISSUE_PATHS_LEF_DIR)/$(sram).lef)
 
-# Lengths of repeated wire that fit each path's share of the slow-corner budget (doc/checks.rst, Issue paths)
-ISSUE_PATHS_LIMITS := --output-limit-um 220 --input-limit-um 300 --sram-limit-um 550
+# Lengths of repeated wire that fit each path's share of the slow-corner budget (doc/checks.rst, Issue paths),
+# at the base's period and at the 1200 MHz grade's
+ISSUE_PATHS_LIMITS_base := --output-limit-um 220 --input-limit-um 300 --sram-limit-um 550
+ISSUE_PATHS_LIMITS_1200 := --output-limit-um 149 --input-limit-um 230 --sram-limit-um 405
+ISSUE_PATHS_LIMITS := $(ISSUE_PATHS_LIMITS_$(or $(GRADE),base))
 REPORT_ISSUE_PATHS = $(PYTHON) scripts/report_issue_paths.py --lef $(ISSUE_PATHS_LEFS) $(ISSUE_PATHS_LIMITS)
 
 .PHONY: report-issue-paths report-issue-paths-bad-input

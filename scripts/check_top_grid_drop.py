@@ -184,6 +184,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="abstracts of the partitions")
     parser.add_argument("--power-mw", nargs="+", default=[], help="MASTER=mW of each partition")
     parser.add_argument("--power-csv", help="sign-off's record, whose power_mw rows give each partition's power")
+    parser.add_argument("--record-suffix", default="", help="ending of the record's names, such as _1200 for a grade")
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--limit-pct", type=float, default=2.0)
     parser.add_argument("def_file")
@@ -195,8 +196,8 @@ def main():
     if options.power_csv:
         with open(options.power_csv) as handle:
             for row in csv.reader(handle):
-                if len(row) == 3 and row[1] == "power_mw":
-                    power[row[0]] = row[2]
+                if len(row) == 3 and row[1] == "power_mw" and row[0].endswith(options.record_suffix):
+                    power[row[0][:len(row[0]) - len(options.record_suffix)]] = row[2]
     power.update(dict(item.split("=") for item in options.power_mw))
     if not blocks:
         fail(f"no partition placed in {options.def_file}")

@@ -21,11 +21,19 @@ foreach lib [expr { [info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : {} }]
   read_liberty $lib
 }
 
-# Link the netlists and read their parasitics, a partition's once for every copy
-foreach netlist $::env(NETLISTS) {
-  read_verilog $netlist
+# Link the netlists, or read a level's database as sign-off does, and read the parasitics, a
+# partition's once for every copy
+if { [info exists ::env(DEF)] } {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
+} else {
+  foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+  }
+  link_design $top
 }
-link_design $top
 foreach { instance spef } $::env(SPEFS) {
   if { $instance eq "-" } {
     read_spef $spef
@@ -34,9 +42,15 @@ foreach { instance spef } $::env(SPEFS) {
   }
 }
 
-# Read the constraints with the trees built, and derate the SRAMs as each partition does
+# Read the constraints with the trees built, then a level's parasitics again, as sign-off does, since a
+# load set after them is timed wrongly until they are read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+foreach { instance spef } $::env(SPEFS) {
+  if { $instance eq "-" } {
+    read_spef $spef
+  }
+}
 set srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x28}]
 if { [llength $srams] } {
   set_timing_derate -cell_delay -early 0.90 $srams
