@@ -38,6 +38,63 @@ repair_timing -setup -setup_margin $::env(GRADE_SETUP_MARGIN) -skip_last_gasp -s
 repair_timing -hold -hold_margin $::env(GRADE_HOLD_MARGIN) -hold_missed_only -skip_last_gasp -skip_cell_moves \
   -skip_placing_again
 
+# Resize the buffers on the worst hold path of each end that is still under the hold margin. On a scan or
+# port path with a narrow window one more buffer costs more setup at the slow corner than the path has, but
+# another buffer or hold cell in the same place can gain the last few ps. Each buffer drives one pin, so a
+# size is judged at its end alone: the most hold gained while setup keeps its margin.
+set candidates {}
+foreach family { BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f HB1xp67 HB2xp67 HB3xp67 } {
+  foreach vt { R L SL } {
+    set master [[ord::get_db] findMaster ${family}_ASAP7_75t_$vt]
+    if { $master ne "NULL" } {
+      lappend candidates $master
+    }
+  }
+}
+proc grade_slacks { pin } {
+  list [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack] \
+    [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0] slack]
+}
+set resized_for_hold 0
+foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(GRADE_HOLD_MARGIN)] {
+  set endpoint [get_property $end endpoint]
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set inst [$eco_block findInst [get_full_name [get_property $pin instance]]]
+    if { $inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [llength [[[$inst findITerm Y] getNet] getITerms]] != 2 } {
+      continue
+    }
+    lassign [grade_slacks $endpoint] setup hold
+    if { $hold >= $::env(GRADE_HOLD_MARGIN) } {
+      break
+    }
+    set best [$inst getMaster]
+    set best_hold $hold
+    foreach master $candidates {
+      $inst swapMaster $master
+      lassign [grade_slacks $endpoint] trial_setup trial_hold
+      if { $trial_setup >= $::env(GRADE_SETUP_MARGIN) && $trial_hold > $best_hold } {
+        set best $master
+        set best_hold $trial_hold
+      }
+    }
+    $inst swapMaster $best
+    if { $best_hold > $hold } {
+      puts [format "grade_repair: %s to %s for hold at %s, %.1f to %.1f ps" [$inst getName] [$best getName] \
+        [get_full_name $endpoint] $hold $best_hold]
+      incr resized_for_hold
+    }
+  }
+}
+puts "grade_repair: $resized_for_hold buffers resized for hold"
+
 # Legalize the new and resized cells alone
 set changed {}
 foreach inst [$eco_block getInsts] {
