@@ -206,7 +206,7 @@ flow-check-$(1):
 	      echo "FAIL  a constraint read in $$$$log matches nothing"; status=1; fi; done; exit $$$$status
 
 early-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+	$(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml --early $(BUILD)/$(1)/place.def
 
 abstract-$(1): $(VIEW_STAGE)-$(1)
 	@$(STAGE) --stamp $(BUILD)/$(1)/abstract.stamp \
@@ -335,13 +335,16 @@ bumps: final-trg_top
 
 # Sign-off of every level, one whole run at a time and the partitions first, since the top reads their
 # power from their runs; then the hand-off views, which carry each level's report, and the project's own
-# checks of what sign-off does not measure
+# checks of what sign-off does not measure; the base and the late change first, then the 1200 MHz grade
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-levels project-checks
 signoff: final
 	$(MAKE) --no-print-directory signoff-levels
 	$(MAKE) --no-print-directory views views-eco
 	$(MAKE) --no-print-directory project-checks
+	$(MAKE) --no-print-directory signoff-grade
+	$(MAKE) --no-print-directory views-grade
+	$(MAKE) --no-print-directory project-checks-grade
 
 signoff-levels:
 	@status=0; for level in $(LEVELS) trg_top_eco; do \
@@ -362,6 +365,13 @@ signoff-grade-levels:
 project-checks:
 	$(MAKE) --no-print-directory -k check-floorplan checks check-four-state report-issue-paths check-timing-model \
 	  check-eco check-eco-flat-timing check-eco-clock-tree equiv-trg_top_eco
+
+# The project's checks of the grade, and the top's timing models of its views against its flat timing
+.PHONY: project-checks-grade
+project-checks-grade:
+	$(MAKE) --no-print-directory -k GRADE=1200 check-floorplan checks check-four-state report-issue-paths \
+	  equiv-trg_cluster equiv-trg_dispatch equiv-trg_top
+	$(MAKE) --no-print-directory TIMING_REVISION=grade_1200 check-timing-model
 
 # Tools on this machine
 check-tools:

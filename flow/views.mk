@@ -1,9 +1,9 @@
-# Hand-off views of both revisions
+# Hand-off views of the base, the late change and the 1200 MHz grade
 
 VIEWS := $(BUILD)/views
 VIEW_LEVELS := trg_cluster trg_dispatch trg_top
 VIEW_MODES := func shift
-VIEW_REVISIONS := base eco
+VIEW_REVISIONS := base eco grade_1200
 corner_lib_name = $(1)$(if $(filter slow,$(2)),,_$(2)).lib
 
 # The build folder that each revision takes a level from, with the level's own file names in it. The late
@@ -17,6 +17,17 @@ VIEW_FROM_base_trg_top := trg_top
 VIEW_FROM_eco_trg_cluster := trg_cluster
 VIEW_FROM_eco_trg_dispatch := $(VIEW_ECO_DISPATCH)
 VIEW_FROM_eco_trg_top = $(VIEW_ECO_TOP)
+
+# The grade builds every level in a folder of its own. Its functional constraints and sign-off runs carry the
+# grade's name, its shift constraints are the base's, and its functional files read the grade's budgets
+# beside them.
+VIEW_FROM_grade_1200_trg_cluster := grade_1200/trg_cluster
+VIEW_FROM_grade_1200_trg_dispatch := grade_1200/trg_dispatch
+VIEW_FROM_grade_1200_trg_top := grade_1200/trg_top
+VIEW_SDC_grade_1200_func = constraints/$(1)_1200.func.sdc
+VIEW_SDC_grade_1200_shift = constraints/$(1).shift.sdc
+VIEW_REPORT_grade_1200 = $(1)_1200
+VIEW_EXTRA_grade_1200 = constraints/grade_1200.tcl=$(VIEWS)/grade_1200/$(1)/grade_1200.tcl
 
 # Files of one level's views: $(1) revision folder, $(2) level
 view_files = $(addprefix $(1)/$(2)/$(2),.gds .lef .v .spef $(foreach mode,$(VIEW_MODES),.$(mode).sdc) .signoff.json .signoff.txt) \
@@ -32,10 +43,12 @@ view_copies = $(foreach kind,gds v spef,$(call view_folder,$(1),$(2))/final/$(2)
   $(if $(filter trg_top,$(2)),$(call view_folder,$(1),$(2))/final/$(2).odb=$(VIEWS)/work/$(1)/trg_top.odb, \
     $(call view_folder,$(1),$(2))/abstract/$(2).lef=$(VIEWS)/$(1)/$(2)/$(2).lef \
     $(foreach corner,$(VIEW_CORNERS),$(call view_folder,$(1),$(2))/abstract/$(call corner_lib_name,$(2),$(corner))=$(VIEWS)/$(1)/$(2)/$(call corner_lib_name,$(2),$(corner))))
-view_sdcs = $(foreach mode,$(VIEW_MODES),constraints/$(VIEW_FROM_$(1)_$(2)).$(mode).sdc=$(VIEWS)/$(1)/$(2)/$(2).$(mode).sdc)
-view_report = $(BUILD)/signoff/$(VIEW_FROM_$(1)_$(2))/report.json
+view_sdc = $(if $(VIEW_SDC_$(1)_$(3)),$(call VIEW_SDC_$(1)_$(3),$(2)),constraints/$(VIEW_FROM_$(1)_$(2)).$(3).sdc)
+view_sdcs = $(foreach mode,$(VIEW_MODES),$(call view_sdc,$(1),$(2),$(mode))=$(VIEWS)/$(1)/$(2)/$(2).$(mode).sdc) \
+  $(if $(VIEW_EXTRA_$(1)),$(call VIEW_EXTRA_$(1),$(2)))
+view_report = $(BUILD)/signoff/$(if $(VIEW_REPORT_$(1)),$(call VIEW_REPORT_$(1),$(2)),$(VIEW_FROM_$(1)_$(2)))/report.json
 
-.PHONY: views views-eco check-views check-views-eco check-views-bad-input views-eco-bad-input picture
+.PHONY: views views-eco views-grade check-views check-views-eco check-views-grade check-views-bad-input views-eco-bad-input picture
 
 # Collect every file that can be made, then fail on any that is missing
 views:
@@ -58,6 +71,18 @@ views-eco:
 	@echo "views: late change in $(VIEWS)/eco, with the top of $(BUILD)/$(VIEW_ECO_TOP) and the dispatch of $(BUILD)/$(VIEW_ECO_DISPATCH)"
 	@$(MAKE) --no-print-directory -k view-files-eco; status=$$?; \
 	  $(MAKE) --no-print-directory check-views-eco || status=1; exit $$status
+
+# The grade must be built before anything of it is collected
+VIEW_GRADE_INPUTS = $(foreach level,$(VIEW_LEVELS),$(BUILD)/grade_1200/$(level)/final.stamp) \
+  $(foreach level,$(VIEW_LEVELS),signoff/$(level)_1200.toml)
+
+views-grade:
+	@status=0; for file in $(VIEW_GRADE_INPUTS); do \
+	  [ -e $$file ] || { echo "FAIL  views-grade: $$file does not exist, so the grade is not built or is being rebuilt"; status=1; }; \
+	done; exit $$status
+	@echo "views: 1200 MHz grade in $(VIEWS)/grade_1200"
+	@$(MAKE) --no-print-directory -k view-files-grade_1200; status=$$?; \
+	  $(MAKE) --no-print-directory check-views-grade || status=1; exit $$status
 
 # Copy a level's files in one step once its stages have finished, so that a rebuild cannot mix two runs. The
 # top's copy fails when a partition was rebuilt after it, since its files would then belong to an older
@@ -106,6 +131,7 @@ $(VIEWS)/$(1)/trg_top/trg_top.lef: $(VIEWS)/work/$(1)/trg_top.odb scripts/views_
 
 $(VIEWS)/work/$(1)/trg_top.views.sdc: $(VIEWS)/$(1)/trg_top/trg_top.func.sdc
 	@grep -v "^[[:space:]]*set_driving_cell" $$< > $$@
+	$(if $(VIEW_EXTRA_$(1)),@cp $(VIEWS)/$(1)/trg_top/*.tcl $(VIEWS)/work/$(1)/)
 endef
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_top_rules,$(revision))))
 
@@ -138,6 +164,9 @@ check-views:
 
 check-views-eco:
 	$(call check_views_in,$(VIEWS)/eco)
+
+check-views-grade:
+	$(call check_views_in,$(VIEWS)/grade_1200)
 
 # Every view present but the dispatch's fast Liberty view; and a late change that was never built
 VIEWS_BAD := $(BUILD)/checks/views_bad_input
