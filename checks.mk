@@ -217,7 +217,7 @@ check-clock-tree-partitions: $(FLAT_INPUTS)
 	@$(STA_LOCK); mkdir -p $(CHECKS)/clock_tree; \
 	for level in trg_cluster trg_dispatch; do for corner in SS FF; do \
 	  spef=$(call flat_spef,$$level,SS); [ $$corner = FF ] && spef=$(call flat_spef,$$level,FF); \
-	  CORNER=$$corner CLOCK=clk LATENCY_LIMIT_PS=330 SKEW_LIMIT_PS=60 SDC=constraints/$$level$(GRADE_SUFFIX).func.sdc \
+	  CORNER=$$corner CLOCK=clk LATENCY_LIMIT_PS=330 SKEW_LIMIT_PS=60 SDC=constraints/$${level}$(GRADE_SUFFIX).func.sdc \
 	    TOP=$$level NETLISTS=$(COPIES)/$$level.$(CHECK_STAGE).v SPEFS="- $$spef" \
 	    $(TIME_LIMIT) sta -no_splash -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree/$$level.$$corner.log 2>&1 & \
 	done; done; wait; \
@@ -247,3 +247,36 @@ check-clock-tree-bad-input:
 	$(call expect_failure,clock_tree,env CORNER=SS CLOCK=clk LATENCY_LIMIT_PS=640 SKEW_LIMIT_PS=120 \
 	  NETLISTS=$(CASES)/check_clock_tree/skewed_tree.v TOP=skewed_tree SDC=$(CASES)/check_clock_tree/skewed_tree.sdc \
 	  sta -no_splash -exit scripts/check_clock_tree.tcl,^FAIL  clock_tree SS insertion 971.7 ps .* skew 937.5 ps)
+
+# Endpoints under 0 ps of each level alone and of the whole block, by class, against the functional
+# constraints of ENDPOINTS_SUFFIX (the grade's own by default; _1200 on the base's layouts times them at
+# the grade's period) and the shift constraints. This is a report for the runs records, not a check.
+ENDPOINTS_SUFFIX ?= $(GRADE_SUFFIX)
+ENDPOINTS := $(CHECKS)/endpoints$(ENDPOINTS_SUFFIX)
+ENDPOINT_RUNS := trg_cluster-func-SS trg_cluster-func-FF trg_dispatch-func-SS trg_dispatch-func-FF \
+  trg_top-func-SS trg_top-func-FF flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF
+endpoint_libs = $(if $(filter FF,$(1)),$(PARTITION_LIBS:.lib=_fast.lib),$(PARTITION_LIBS))
+
+.PHONY: report-endpoints
+report-endpoints: $(FLAT_INPUTS)
+	@$(JOINED_GUARD); mkdir -p $(ENDPOINTS); \
+	for run in $(ENDPOINT_RUNS); do \
+	  level=$${run%%-*}; rest=$${run#*-}; mode=$${rest%-*}; corner=$${rest#*-}; \
+	  sdc=constraints/trg_top$(ENDPOINTS_SUFFIX).func.sdc; [ $$mode = shift ] && sdc=constraints/trg_top.shift.sdc; \
+	  case $$level in \
+	    flat) top=trg_top; netlists="$(CHECK_NETLISTS)"; libs=; \
+	      spefs="$(call flat_spefs,SS)"; [ $$corner = FF ] && spefs="$(call flat_spefs,FF)" ;; \
+	    *) top=$$level; netlists=$(COPIES)/$$level.$(CHECK_STAGE).v; spefs="- $(call flat_spef,$$level,$$corner)"; \
+	      sdc=constraints/$${level}$(ENDPOINTS_SUFFIX).func.sdc; libs=; \
+	      [ $$level = trg_top ] && libs="$(abspath $(call endpoint_libs,SS))"; \
+	      [ $$level = trg_top ] && [ $$corner = FF ] && libs="$(abspath $(call endpoint_libs,FF))" ;; \
+	  esac; \
+	  MODE=$$mode CORNER=$$corner TOP=$$top NETLISTS="$$netlists" SPEFS="$$spefs" EXTRA_LIBS="$$libs" SDC=$$sdc \
+	    OUT=$(ENDPOINTS)/$$run.txt $(TIME_LIMIT) sta -no_splash -exit scripts/report_endpoints.tcl > $(ENDPOINTS)/$$run.log 2>&1 & \
+	done; wait; \
+	status=0; for run in $(ENDPOINT_RUNS); do \
+	  grep -q "^endpoints: done" $(ENDPOINTS)/$$run.log || { echo "FAIL  report_endpoints $$run: no result, see $(ENDPOINTS)/$$run.log"; status=1; continue; }; \
+	  for check in setup hold; do \
+	    echo "== $$run $$check"; $(PYTHON) scripts/classify_endpoints.py --check $$check $(ENDPOINTS)/$$run.txt | tail -n +2 || status=1; \
+	  done; \
+	done; exit $$status
