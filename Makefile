@@ -351,10 +351,13 @@ signoff-levels:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	done; exit $$status
 
-# Sign-off of the 1200 MHz grade alone, partitions first, each run recorded under the grade's names
+# Sign-off of the 1200 MHz grade alone, partitions first, each run recorded under the grade's names.
+# The grade is built as continuous integration builds it, the partitions side by side at 4 threads each and
+# the top at 8, so that its layouts repeat the ones that CI and the records name
 .PHONY: signoff-grade signoff-grade-levels
 signoff-grade:
-	$(MAKE) --no-print-directory GRADE=1200 final
+	$(MAKE) --no-print-directory GRADE=1200 -j2 THREADS=4 abstract-trg_cluster abstract-trg_dispatch
+	$(MAKE) --no-print-directory GRADE=1200 THREADS=8 final
 	$(MAKE) --no-print-directory signoff-grade-levels
 
 signoff-grade-levels:
