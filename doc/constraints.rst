@@ -253,7 +253,9 @@ The insertion and skew caps of section Clock insertion delay stand, and the SRAM
 
 The first build of the grade (synthesis at 0.833 ns and the stock flow with the grade's constraints, ``runs/grade_1200.rst``) closed both partitions alone to within a few ps. The cluster's only setup misses were its scan_in paths, at -33.4 ps. Such a path has 181 ps inside the partition, needs hold buffers at FF, and ends at an ungated register. That register's clock arrived 56 ps before the mean at SS and 25 ps after it at FF. The 640 clock gates were ``ICGx1_ASAP7_75t_R``, as ``trg_clock_gate`` instantiates them, inside an LVT tree, and an RVT gate slows more from FF to SS than the LVT buffers around it, so the gated registers that set the mean moved against the ungated ones.
 
-The grade's flow therefore swaps every gate for ``ICGx1_ASAP7_75t_L``, its LVT twin of the same footprint, before the tree is built (``flow/scripts/grade_cts_prepare.tcl``). The worst scan_in path then reads -0.2 ps for setup and -2.8 ps for hold, which are left to the ECO stage on the routed database.
+The grade's flow therefore swaps every gate for ``ICGx1_ASAP7_75t_L``, its LVT twin of the same footprint, before the tree is built (``flow/scripts/grade_cts_prepare.tcl``). The worst scan_in path then read -0.2 ps for setup and -2.8 ps for hold.
+
+Those last misses are repaired on each routed level by a scripted stage, ``repair``, with its route of the touched nets, ``repair_route``, ahead of the final stage (``flow/scripts/grade_repair.tcl``). It repairs setup with 5 ps in hand and then hold with 3 ps (25 ps at the top, as its flow keeps), padding only the ends that miss. Note that it reads the constraints again after the wires are extracted: the port delays count from the register nearest the mean clock arrival, and the register found on the database's estimates timed the fast corner's port paths 5.6 ps better than a session that reads the wires first, as sign-off does. Where a narrow port window leaves no room for one more buffer, the stage resizes the buffers on the path to the size or hold cell that gains the most hold while setup keeps its margin. ``runs/grade_1200.rst`` has the runs.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

@@ -292,6 +292,39 @@ Note the following when you time the block by its model instead of its netlist:
 The SRAM cells in the GDS are empty, because the kit's SRAMs are abstracts only (``fakeram_256x128``,
 ``fakeram_256x64`` and ``fakeram7_64x28``). Your chip's GDS must supply their layout.
 
+1200 MHz grade
+--------------
+
+The 1200 MHz grade is the base revision built again with clk at 833 ps (1.2 GHz). It has the base's
+outline, pins, supply straps and bumps, and the same port budgets in ps, so it drops into the same place
+on your chip. Only the differences from the base are listed here. ``make views-grade`` collects its views
+into ``build/views/grade_1200/``, with the same folders and file names as the base's (section Views).
+
+=====================================  ====================================  ====================================
+Item                                   Base                                  1200 MHz grade
+=====================================  ====================================  ====================================
+clk period                             952 ps                                833 ps
+hclk period, scan shift period         2.5 ns, 10 ns                         as the base
+port budgets (section Port budgets)    in ps, as listed                      as the base
+first fire after an event              14 cycles                             14 cycles (16.8 ns at 1.2 GHz)
+event interval                         1.0 cycle                             1.0 cycle
+clock insertion, skew at SS            493.2 ps, 75.2 ps (a9cf530)           492.8 ps, 56.5 ps (f7e5ce9)
+clock insertion, skew at FF            323.6 ps, 56.2 ps (a9cf530)           322.0 ps, 36.9 ps (f7e5ce9)
+power, whole block                     525.9 mW (d445e86)                    599.1 mW (f7e5ce9)
+power, one cluster and the dispatch    103.3 mW and 108.7 mW                 117.7 mW and 123.9 mW (f7e5ce9)
+cells, SLVT and LVT share              247,558; 1.7% and 4.1%                252,090; 4.8% and 7.3% (f7e5ce9)
+=====================================  ====================================  ====================================
+
+The grade adds no cycle of latency, since its RTL is the base's and no link gained a register stage. Its
+timing models are written at 833 ps, and its functional constraints (``trg_top.func.sdc`` in the grade's
+``trg_top/`` folder) read the grade's budgets from ``grade_1200.tcl`` beside them, so copy both together.
+The crossings between clk and hclk are bounded to one core period, 833 ps; bound rst_n and hresetn to 833
+ps if your flow needs them timed.
+
+Sign-off's own IR check of the grade's top reads 5.48% and 4.96%, for the same reason as the base's (section
+Open items). The top grid's own check reads 1.22% and 1.03% against the top's 2.0% with the grade's
+partition power, and each rail drops 1.88% and 1.90% of the 3% with the worst partition's own drop.
+
 Open items
 ----------
 

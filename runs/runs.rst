@@ -4,8 +4,10 @@ Runs
 ``runs/table.csv`` has one row for each level of each run that decided something, and each such run has
 a short record beside it. The columns:
 
-============ =================================================================================Column        Meaning
-============ =================================================================================run           the record's name (``runs/NAME.rst``)
+============= ==========================================================================================
+Column        Meaning
+============= ==========================================================================================
+run           the record's name (``runs/NAME.rst``)
 commit        the commit the run was built from
 lanes         ``LANES`` of the package
 stage         the last stage reached
@@ -17,7 +19,8 @@ overflow      final overflow of global placement, or of global routing from the 
 drc           router violations (none before detailed routing)
 cells         instances without taps and fill (synthesized cells for a synthesis row)
 area_um2      standard-cell area without SRAMs and taps (with the SRAMs for a synthesis row)
-============ =================================================================================
+============= ==========================================================================================
+
 Records
 -------
 
@@ -72,3 +75,7 @@ Records
   the release 1.0.1 bench, with no catch lost.
 - ``release_1_0_1.rst``: release 1.0.1, the ``make signoff`` run from a clean checkout of 7e92437 with the
   final DEFs of release 1.0, and the ``--release`` run of every level on the same layouts.
+- ``grade_1200_start.rst``: release 1.0.1's layouts timed at the 1200 MHz grade's 0.833 ns, each level alone
+  and flat, with the failing endpoints by class and each level's Vt mix.
+- ``grade_1200.rst``: the 1200 MHz grade built and closed: synthesis at the grade's period, LVT clock gates,
+  the repair stage on each routed level and what each try of it gave, and the grade's sign-off and checks.

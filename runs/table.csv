@@ -48,3 +48,10 @@ signoff_closure,a9cf530,10,trg_dispatch,final,0.024,0.000,0.012,504,0,13265,,sam
 signoff_closure,a9cf530,10,trg_top,final,0.085,0.000,0.020,2,0,11149,,on the rebuilt partitions
 signoff_closure,a9cf530,10,trg_top,flat func SS,0.049,,0.012,,,247558,,make check-flat-timing: setup at SS and hold at FF of the joined levels; with wires 15% faster at FF hold 0.007; top grid drop 1.07% and 0.91%
 signoff_closure,a9cf530,10,trg_top,sign-off,0.136,,0.021,,0,247558,,whole sign-off of 6d65ad0 with the pending rows of 57e1f29: SIGNOFF OPEN on the IR tool items only; second DRC draw clean
+grade_1200_start,7e92437,10,trg_cluster,final,-0.070,-14.272,,,0,55786,,release 1.0.1's layout timed at 0.833 ns with the grade's budgets; worst the threshold SRAM's read data; runs/grade_1200_start.rst
+grade_1200_start,7e92437,10,trg_dispatch,final,-0.059,-1.386,,,0,13265,,worst the ingress read pointer to the head event
+grade_1200_start,7e92437,10,trg_top,final,-0.006,-0.006,,,0,11149,,with the released partition views; one issue word
+grade_1200_start,7e92437,10,trg_top,flat func SS,-0.070,-55.926,,,,247558,,no hold miss at FF; shift passes
+grade_1200,f7e5ce9,10,trg_cluster,sign-off,0.003,,0.003,,0,56415,,synthesis at 0.833 ns, LVT clock gates and the routed repair; SIGNOFF PASS, IR 0.65% and 0.87%; runs/grade_1200.rst
+grade_1200,f7e5ce9,10,trg_dispatch,sign-off,0.010,,0.004,,0,14318,,SIGNOFF PASS, IR 0.56% and 0.48%
+grade_1200,f7e5ce9,10,trg_top,flat func SS,0.018,,0.011,,,252090,,make check-flat-timing; clock tree 492.8 ps and 56.5 ps (SS); top grid drop 1.22% and 1.03%
