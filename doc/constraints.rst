@@ -260,7 +260,7 @@ Those last misses are repaired on each routed level by a scripted stage, ``repai
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-SLVT cells go onto the failing cones, at placement and again after routing, and LVT is free. The cap is 35% of the block's standard cells, counted by ``slvt_share`` (the project checks guide, section Cells and threshold voltages). Release 1.0.1 uses 1.7% (``runs/release_1_0_1.rst``).
+SLVT cells go onto the failing cones, at placement and again after routing, and LVT is free. The cap is 35% of the block's standard cells, counted by ``slvt_share`` (the project checks guide, section Cells and threshold voltages). Release 1.0.1 uses 1.7% (``runs/release_1_0_1.rst``) and the grade 4.8%, with 7.3% LVT (``runs/grade_1200.rst``).
 
 Hold and IR drop
 ~~~~~~~~~~~~~~~~

@@ -13,6 +13,20 @@ trg_cluster,setup_slack_ns,0.049062
 trg_cluster,synth_cells,43265
 trg_cluster,timed_endpoints,79262
 trg_cluster,wire_length_um,467305
+trg_cluster_1200,bench_event_interval_cycles,1
+trg_cluster_1200,bench_fire_latency_cycles,14
+trg_cluster_1200,cell_area_um2,10792.7
+trg_cluster_1200,core_area_um2,39511.2
+trg_cluster_1200,die_area_um2,40379.7
+trg_cluster_1200,excepted_endpoints,0
+trg_cluster_1200,exceptions,2
+trg_cluster_1200,hold_slack_ns,0.002819
+trg_cluster_1200,period_ns,0.833
+trg_cluster_1200,power_mw,117.694
+trg_cluster_1200,setup_slack_ns,0.002873
+trg_cluster_1200,synth_cells,42742
+trg_cluster_1200,timed_endpoints,79262
+trg_cluster_1200,wire_length_um,470218
 trg_dispatch,bench_event_interval_cycles,1
 trg_dispatch,bench_fire_latency_cycles,14
 trg_dispatch,cell_area_um2,1908.93
@@ -27,6 +41,20 @@ trg_dispatch,setup_slack_ns,0.030504
 trg_dispatch,synth_cells,9037
 trg_dispatch,timed_endpoints,16330
 trg_dispatch,wire_length_um,441362
+trg_dispatch_1200,bench_event_interval_cycles,1
+trg_dispatch_1200,bench_fire_latency_cycles,14
+trg_dispatch_1200,cell_area_um2,1991.35
+trg_dispatch_1200,core_area_um2,43366.1
+trg_dispatch_1200,die_area_um2,44408.1
+trg_dispatch_1200,excepted_endpoints,0
+trg_dispatch_1200,exceptions,2
+trg_dispatch_1200,hold_slack_ns,0.004004
+trg_dispatch_1200,period_ns,0.833
+trg_dispatch_1200,power_mw,123.91
+trg_dispatch_1200,setup_slack_ns,0.010175
+trg_dispatch_1200,synth_cells,8970
+trg_dispatch_1200,timed_endpoints,16330
+trg_dispatch_1200,wire_length_um,443290
 trg_top,bench_event_interval_cycles,1
 trg_top,bench_fire_latency_cycles,14
 trg_top,cell_area_um2,1487.86
@@ -42,6 +70,21 @@ trg_top,setup_slack_ns,0.120771
 trg_top,synth_cells,6625
 trg_top,timed_endpoints,9426
 trg_top,wire_length_um,243804
+trg_top_1200,bench_event_interval_cycles,1
+trg_top_1200,bench_fire_latency_cycles,14
+trg_top_1200,cell_area_um2,1588.77
+trg_top_1200,core_area_um2,231083
+trg_top_1200,die_area_um2,231083
+trg_top_1200,excepted_endpoints,760
+trg_top_1200,exceptions,26
+trg_top_1200,hold_slack_ns,0.01763
+trg_top_1200,max_delays_ns,1.785
+trg_top_1200,period_ns,0.833
+trg_top_1200,power_mw,599.089
+trg_top_1200,setup_slack_ns,0.057083
+trg_top_1200,synth_cells,6477
+trg_top_1200,timed_endpoints,9426
+trg_top_1200,wire_length_um,288602
 trg_top_eco,bench_event_interval_cycles,1
 trg_top_eco,bench_fire_latency_cycles,14
 trg_top_eco,cell_area_um2,1487.86
