@@ -191,12 +191,12 @@ image-$(1):
 
 flow-check-$(1):
 	@mkdir -p $(BUILD)/$(1)/check/shift
-	@LEVEL=$(1) STAGE=$(CHECK_AT) ODB=$(BUILD)/$(1)/$(CHECK_AT).odb SDC=$(SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	@LEVEL=$(1) CONFIG_SUFFIX=$(GRADE_SUFFIX) STAGE=$(CHECK_AT) ODB=$(BUILD)/$(1)/$(CHECK_AT).odb SDC=$(SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
 	  DRC_REPORT=$(ROUTE_DRC_REPORT) SPEF=$(CHECK_SPEF_$(CHECK_AT)) \
 	  FIGURES=$(BUILD)/$(1)/check/figures.txt REPORT_DIR=$(BUILD)/$(1)/check \
 	  $(PNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/flow_check.log 2>&1; \
 	  status=$$$$?; grep -E "^(pass|FAIL|note)" $(BUILD)/$(1)/check/flow_check.log; \
-	  LEVEL=$(1) STAGE=$(CHECK_AT) ODB=$(BUILD)/$(1)/$(CHECK_AT).odb SDC=$(SHIFT_SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	  LEVEL=$(1) CONFIG_SUFFIX=$(GRADE_SUFFIX) STAGE=$(CHECK_AT) ODB=$(BUILD)/$(1)/$(CHECK_AT).odb SDC=$(SHIFT_SDC_$(1)) EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
 	  DRC_REPORT=$(ROUTE_DRC_REPORT) SPEF=$(CHECK_SPEF_$(CHECK_AT)) \
 	  FIGURES=$(BUILD)/$(1)/check/shift/figures.txt REPORT_DIR=$(BUILD)/$(1)/check/shift \
 	  $(PNR_CMD) scripts/flow_check.tcl > $(BUILD)/$(1)/check/shift/flow_check.log 2>&1 || status=1; \

@@ -170,15 +170,17 @@ foreach inst [$block getInsts] {
 set share [expr { $cells ? 100.0 * $slvt / $cells : 0 }]
 verdict [expr { $share <= 35.0 }] "SLVT share [format %.1f $share]% of $cells cells (at most 35%)"
 
-# Check setup at the slow corner and hold at both; a miss must stand in signoff/pending
+# Check setup at the slow corner and hold at both; a miss must stand in signoff/pending under the name of
+# the level's configuration (trg_cluster, or trg_cluster_1200 for the grade)
+set config $level[expr { [info exists ::env(CONFIG_SUFFIX)] ? $::env(CONFIG_SUFFIX) : "" }]
 set wns [expr { [sta::worst_slack_cmd max] * 1e9 }]
 set tns [expr { [sta::total_negative_slack_cmd max] * 1e9 }]
 set whs [expr { [sta::worst_slack_cmd min] * 1e9 }]
 set ths [expr { [sta::total_negative_slack_cmd min] * 1e9 }]
-set listed [pending_row "flow-$level-setup"]
+set listed [pending_row "flow-$config-setup"]
 verdict [expr { $wns >= 0 || $listed }] "$stage setup WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns[expr { $listed ? ", listed in signoff/pending" : "" }]"
 if { $stage ne "place" } {
-  set listed [pending_row "flow-$level-hold"]
+  set listed [pending_row "flow-$config-hold"]
   verdict [expr { $whs >= 0 || $listed }] "$stage hold WHS [format %.3f $whs] ns, THS [format %.3f $ths] ns[expr { $listed ? ", listed in signoff/pending" : "" }]"
 }
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -fields { fanout cap slew } > $::env(REPORT_DIR)/setup_paths.rpt
