@@ -130,8 +130,10 @@ extracted parasitics of the final stage, and the level's functional and shift co
 unconstrained endpoint, a constraint that matches nothing, a macro that is not upright, a supply pin that
 is not connected, a grid that is not joined, a net with loads and no driver, more than 35% SLVT cells, a
 signal net without wires or a router violation once routed, and negative setup or hold slack. A miss
-passes only while ``signoff/pending`` lists it under ``flow-LEVEL-setup``, ``flow-LEVEL-hold`` or
-``flow-LEVEL-drc``. A missing router report fails the check.
+passes only while ``signoff/pending`` lists it under ``flow-CONFIG-setup``, ``flow-CONFIG-hold`` or
+``flow-CONFIG-drc``, where CONFIG is the level's sign-off configuration (``trg_cluster`` for the base,
+``trg_cluster_1200`` for the grade), so that a row of one grade leaves the other's check as strict as it
+was. A missing router report fails the check.
 
 ``equiv-LEVEL`` proves the level's final netlist equal to its RTL with the equivalence checker, with scan_en
 held at 0 and scan_out taken off both sides, since only the stitched chains drive it. At the top the

@@ -37,7 +37,9 @@ if { $stage eq "final" } {
 
 set failures 0
 
-# A row of signoff/pending under this key lets a miss stand
+# A row of signoff/pending under this key lets a miss stand. Rows name the level's configuration
+# (trg_cluster, or trg_cluster_1200 for the grade), so that a grade's row leaves the base's check as it is.
+set config $level[expr { [info exists ::env(CONFIG_SUFFIX)] ? $::env(CONFIG_SUFFIX) : "" }]
 proc pending_row { key } {
   if { ![file exists signoff/pending] } {
     return 0
@@ -144,7 +146,7 @@ if { $stage in { route final } } {
     puts "note  no router report at $::env(DRC_REPORT)"
     set violations -1
   }
-  set listed [pending_row "flow-$level-drc"]
+  set listed [pending_row "flow-$config-drc"]
   verdict [expr { $violations == 0 || ($violations > 0 && $listed) }] \
     "router violations $violations[expr { $listed ? ", listed in signoff/pending" : "" }]"
 } else {
@@ -170,9 +172,7 @@ foreach inst [$block getInsts] {
 set share [expr { $cells ? 100.0 * $slvt / $cells : 0 }]
 verdict [expr { $share <= 35.0 }] "SLVT share [format %.1f $share]% of $cells cells (at most 35%)"
 
-# Check setup at the slow corner and hold at both; a miss must stand in signoff/pending under the name of
-# the level's configuration (trg_cluster, or trg_cluster_1200 for the grade)
-set config $level[expr { [info exists ::env(CONFIG_SUFFIX)] ? $::env(CONFIG_SUFFIX) : "" }]
+# Check setup at the slow corner and hold at both; a miss must stand in signoff/pending
 set wns [expr { [sta::worst_slack_cmd max] * 1e9 }]
 set tns [expr { [sta::total_negative_slack_cmd max] * 1e9 }]
 set whs [expr { [sta::worst_slack_cmd min] * 1e9 }]
