@@ -255,7 +255,7 @@ The first build of the grade (synthesis at 0.833 ns and the stock flow with the 
 
 The grade's flow therefore swaps every gate for ``ICGx1_ASAP7_75t_L``, its LVT twin of the same footprint, before the tree is built (``flow/scripts/grade_cts_prepare.tcl``). The worst scan_in path then read -0.2 ps for setup and -2.8 ps for hold.
 
-Those last misses are repaired on each routed level by a scripted stage, ``repair``, with its route of the touched nets, ``repair_route``, ahead of the final stage (``flow/scripts/grade_repair.tcl``). It repairs setup with 5 ps in hand and then hold with 3 ps (25 ps at the top, as its flow keeps), padding only the ends that miss. Note that it reads the constraints again after the wires are extracted: the port delays count from the register nearest the mean clock arrival, and the register found on the database's estimates timed the fast corner's port paths 5.6 ps better than a session that reads the wires first, as sign-off does. Where a narrow port window leaves no room for one more buffer, the stage resizes the buffers on the path to the size or hold cell that gains the most hold while setup keeps its margin. ``runs/grade_1200.rst`` has the runs.
+Those last misses are repaired on each routed level by a scripted stage, ``repair``, with its route of the touched nets, ``repair_route``, ahead of the final stage (``flow/scripts/grade_repair.tcl``). It repairs setup with 5 ps in hand and then hold with 3 ps (25 ps at the top, as its flow keeps), padding only the ends that miss. Note that it reads the constraints again after the wires are extracted: the port delays count from the register nearest the mean clock arrival, and the register found on the database's estimates timed the fast corner's port paths 5.6 ps better than a session that reads the wires first, as sign-off does. Where a narrow port window leaves no room for one more buffer, the stage resizes the buffers on the path to the size or hold cell that gains the most hold while setup keeps its margin. The flow's own check of the routed cluster, which times it on the flow's extraction rather than sign-off's, still reads -3.8 ps of setup on two of these port paths after the stage, against sign-off's +2.9 ps on the same layout; the miss is listed in ``signoff/pending`` with its figures. ``runs/grade_1200.rst`` has the runs.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -265,4 +265,4 @@ SLVT cells go onto the failing cones, at placement and again after routing, and 
 Hold and IR drop
 ~~~~~~~~~~~~~~~~
 
-The lower-Vt cells are faster at FF as well, so the grade needs more hold repair than the base, in partitions that start at 62% utilization. The margins of section Hold margin apply unchanged. A rebuilt cluster moves the timing of its scan_out and issue ports, so the top must be timed with the grade's partition views and judged again in flat timing. The static drop rises with the frequency, while the low-Vt leakage adds little at the typical corner that sign-off's power uses. The figures are in the plan, section 1200 MHz grade.
+The lower-Vt cells are faster at FF as well, so the grade needs more hold repair than the base, in partitions that start at 62% utilization. The margins of section Hold margin apply unchanged. On the grade's signed-off layouts the joined levels at FF, with wires 15% faster, keep 9.1 ps within a cluster, the least of every row, so every row keeps the 5 ps crosstalk allowance (``make GRADE=1200 report-hold-wire-spread``, ``runs/grade_1200.rst``, section Hold with faster wires). A rebuilt cluster moves the timing of its scan_out and issue ports, so the top must be timed with the grade's partition views and judged again in flat timing. The static drop rises with the frequency, while the low-Vt leakage adds little at the typical corner that sign-off's power uses. The figures are in the plan, section 1200 MHz grade.

@@ -150,12 +150,54 @@ one at a time: the cluster SIGNOFF PASS (29 passed, 09:47 to 10:01), the dispatc
 10:01 to 10:06), and the top SIGNOFF FAIL on its two IR items alone (29 passed, 10:06 to 10:40), since a
 release lets no item stay open.
 
+Hold with faster wires
+----------------------
+
+``make GRADE=1200 report-hold-wire-spread`` was run at commit e3f869f on the grade's layouts of this work's
+build folder, whose final DEFs are those signed off above. It times the joined levels at FF with the early
+wire derate lowered from 0.95 to 0.81, as ``doc/constraints.rst`` (section Hold margin) describes for the
+base. The nominal column is the grade's ``make GRADE=1200 checks`` run on the same layouts. The rows between
+levels are each the worst copy.
+
+============================  ============  ====================  ============
+Paths                         Nominal       Wires 15% faster      Loss
+============================  ============  ====================  ============
+Within a cluster              10.9 ps       9.1 ps                1.8 ps
+Within the dispatch           12.2 ps       10.9 ps               1.3 ps
+Within the top                25.1 ps       11.8 ps               13.3 ps
+Top to the dispatch           34.5 ps       17.9 ps               16.6 ps
+Top to a cluster              39.6 ps       20.1 ps               19.5 ps
+Dispatch to a cluster         59.8 ps       47.4 ps               12.4 ps
+Cluster to the dispatch       78.9 ps       67.3 ps               11.6 ps
+Cluster to the top            73.5 ps       42.9 ps               30.6 ps
+Dispatch to the top           104.2 ps      92.1 ps               12.1 ps
+============================  ============  ====================  ============
+
+Every row keeps more than the 5 ps crosstalk allowance after its wire-spread loss; the least beyond it is
+within a cluster, 4.1 ps. The worst rows at 0.81 need not be the same paths as at nominal, so a loss is the
+difference of two worst paths, not the loss of one path.
+
+Flow check of the routed levels
+-------------------------------
+
+The flow's own check of each routed level (``make GRADE=1200 flow-check-LEVEL``, the first steps of the
+grade's flow in continuous integration) times the final database with the flow's extraction, not sign-off's.
+It passes on the dispatch (setup +10 ps, hold +4 ps) and the top (+26 ps, +25 ps), and read the cluster's
+setup at -3.8 ps (TNS -4.9 ps) on two port paths: ``scan_in[0]`` through its port buffer and two hold buffers
+to a lane register's scan input (-3.8 ps), and ``issue_word[144]`` to ``issue_word_west[144]`` (-1.1 ps).
+The same scan endpoint meets hold at FF by 10.7 ps in that check. Sign-off's own extraction of the same layout
+reads +2.9 ps setup and +2.8 ps hold, and the flat block +17.6 ps, since at the block these inputs come from
+real registers rather than the 622 ps and 562.5 ps budgets. The routed repair had reached +3.0 ps on its own
+extraction before it routed its 503 touched nets again. The miss stands in ``signoff/pending`` under
+``flow-trg_cluster_1200-setup``; the flow check now keys its rows by the configuration's name, so the base's
+check stays as strict as before. The window on these port paths, between setup at SS and hold at FF, is
+about 115 ps, and it was not widened.
+
 Not run or open
 ---------------
 
 - Release 1.1 is not declared: the clean-checkout ``make signoff`` of a final commit and the release runs of
   that commit were not run. The runs above used the build folder of this work.
 - The top's IR items stay open as tool items, with the top grid's own check as the stand-in.
-- ``make report-hold-wire-spread`` was not run on the grade.
 - The grade's CI steps were written but not run here; they first run when this work lands.
 - The SRAM paths remain estimates, because the SRAMs have only a typical view.
