@@ -52,8 +52,8 @@ grade_1200_start,7e92437,10,trg_cluster,final,-0.070,-14.272,,,0,55786,,release 
 grade_1200_start,7e92437,10,trg_dispatch,final,-0.059,-1.386,,,0,13265,,worst the ingress read pointer to the head event
 grade_1200_start,7e92437,10,trg_top,final,-0.006,-0.006,,,0,11149,,with the released partition views; one issue word
 grade_1200_start,7e92437,10,trg_top,flat func SS,-0.070,-55.926,,,,247558,,no hold miss at FF; shift passes
-grade_1200,f7e5ce9,10,trg_cluster,sign-off,0.003,,0.003,,0,56415,,synthesis at 0.833 ns, LVT clock gates and the routed repair; SIGNOFF PASS, IR 0.65% and 0.87%; runs/grade_1200.rst
-grade_1200,f7e5ce9,10,trg_dispatch,sign-off,0.010,,0.004,,0,14318,,SIGNOFF PASS, IR 0.56% and 0.48%
+grade_1200,f7e5ce9,10,trg_cluster,sign-off,0.003,,0.003,,0,56415,,"synthesis at 0.833 ns, LVT clock gates and the routed repair; SIGNOFF PASS, IR 0.65% and 0.87%; runs/grade_1200.rst"
+grade_1200,f7e5ce9,10,trg_dispatch,sign-off,0.010,,0.004,,0,14318,,"SIGNOFF PASS, IR 0.56% and 0.48%"
 grade_1200,f7e5ce9,10,trg_top,flat func SS,0.018,,0.011,,,252090,,make check-flat-timing; clock tree 492.8 ps and 56.5 ps (SS); top grid drop 1.22% and 1.03%
 grade_1200_flow_check,e3f869f,10,trg_cluster,flow check final,-0.004,-0.005,0.009,,0,56415,,the flow's extraction; two port paths; listed in signoff/pending (sign-off +0.003 on the same layout); runs/grade_1200.rst
 grade_1200_wire_spread,e3f869f,10,trg_top,flat func FF wires 0.81,,,0.009,,,252090,,make GRADE=1200 report-hold-wire-spread; worst within a cluster; runs/grade_1200.rst
