@@ -196,8 +196,12 @@ about 115 ps, and it was not widened.
 Not run or open
 ---------------
 
-- Release 1.1 is not declared: the clean-checkout ``make signoff`` of a final commit and the release runs of
-  that commit were not run. The runs above used the build folder of this work.
+- The runs above used the build folder of this work. Release 1.1's clean-checkout ``make signoff`` of
+  e3f869f and the grade's release runs of that commit rebuilt the same final DEFs and read the same
+  verdicts and figures (run record Release 1.1).
 - The top's IR items stay open as tool items, with the top grid's own check as the stand-in.
-- The grade's CI steps were written but not run here; they first run when this work lands.
+- The grade's CI steps first ran when this work landed at c6da491: every step passed but the grade's flow,
+  which stopped on the flow check of the routed cluster (section Flow check of the routed levels). With that
+  row listed, the check and the rest of that step (the top's flow check, each level's equivalence and the
+  floorplan check) were run here on this work's build folder and passed; CI has not yet run them.
 - The SRAM paths remain estimates, because the SRAMs have only a typical view.

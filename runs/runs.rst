@@ -79,3 +79,6 @@ Records
   and flat, with the failing endpoints by class and each level's Vt mix.
 - ``grade_1200.rst``: the 1200 MHz grade built and closed: synthesis at the grade's period, LVT clock gates,
   the repair stage on each routed level and what each try of it gave, and the grade's sign-off and checks.
+- ``release_1_1.rst``: release 1.1, the ``make signoff`` run from a clean checkout of e3f869f that built and
+  signed off the base, the late change and the 1200 MHz grade with the DEFs recorded before, and the
+  ``--release`` run of each of the grade's levels on the same layouts.

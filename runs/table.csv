@@ -57,3 +57,6 @@ grade_1200,f7e5ce9,10,trg_dispatch,sign-off,0.010,,0.004,,0,14318,,"SIGNOFF PASS
 grade_1200,f7e5ce9,10,trg_top,flat func SS,0.018,,0.011,,,252090,,make check-flat-timing; clock tree 492.8 ps and 56.5 ps (SS); top grid drop 1.22% and 1.03%
 grade_1200_flow_check,e3f869f,10,trg_cluster,flow check final,-0.004,-0.005,0.009,,0,56415,,the flow's extraction; two port paths; listed in signoff/pending (sign-off +0.003 on the same layout); runs/grade_1200.rst
 grade_1200_wire_spread,e3f869f,10,trg_top,flat func FF wires 0.81,,,0.009,,,252090,,make GRADE=1200 report-hold-wire-spread; worst within a cluster; runs/grade_1200.rst
+release_1_1,e3f869f,10,trg_cluster,sign-off,0.003,,0.003,,0,56415,,grade; SIGNOFF PASS whole and at --release; runs/release_1_1.rst
+release_1_1,e3f869f,10,trg_dispatch,sign-off,0.010,,0.004,,0,14318,,grade; SIGNOFF PASS whole and at --release
+release_1_1,e3f869f,10,trg_top,sign-off,0.057,,0.018,,0,12112,,grade; SIGNOFF OPEN on the IR tool items and FAIL at --release on them; flat +17.6 ps and +10.9 ps
