@@ -202,6 +202,8 @@ Not run or open
 - The top's IR items stay open as tool items, with the top grid's own check as the stand-in.
 - The grade's CI steps first ran when this work landed at c6da491: every step passed but the grade's flow,
   which stopped on the flow check of the routed cluster (section Flow check of the routed levels). With that
-  row listed, the check and the rest of that step (the top's flow check, each level's equivalence and the
-  floorplan check) were run here on this work's build folder and passed; CI has not yet run them.
+  row listed, that step (``make GRADE=1200 ci-flow``) was run again in a fresh checkout of 3918fc9 with an
+  empty build folder: it passed in 4 min 44 s, with the cluster's row listed, every other flow check, each
+  level's equivalence and the floorplan check passing, and the three final DEFs equal to those signed off.
+  CI itself has not yet run it.
 - The SRAM paths remain estimates, because the SRAMs have only a typical view.
