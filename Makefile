@@ -58,8 +58,12 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 
-# Flops without a scan twin and the scan flops themselves stay out of synthesis
+# Flops without a scan twin and the scan flops themselves stay out of synthesis. The top keeps the flop with an
+# asynchronous set and clear for the core reset's synchronizer and stages, which stay out of the scan chains.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE_trg_cluster := $(SYNTH_DONT_USE)
+SYNTH_DONT_USE_trg_dispatch := $(SYNTH_DONT_USE)
+SYNTH_DONT_USE_trg_top := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 BLACKBOXES_trg_top := trg_dispatch trg_cluster
 
 .PHONY: all synth floorplan place route final ci-flow check-floorplan check-floorplan-bad-input check-tools clean
@@ -78,10 +82,10 @@ synth-$(1):
 	@mkdir -p $(BUILD)/$(1)/synth
 	@$(STAGE) --stamp $(BUILD)/$(1)/synth.stamp \
 	  --inputs $(RTL) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SDC_$(1)) $(GRADE_INPUTS) \
-	  --value "$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(BLACKBOXES_$(1))" --value "$$$$($(SYNTH_VERSION))" \
+	  --value "$(SYNTH_LIBS) $(SYNTH_DONT_USE_$(1)) $(BLACKBOXES_$(1))" --value "$$$$($(SYNTH_VERSION))" \
 	  --outputs $(BUILD)/$(1)/synth/synth.v -- \
 	  env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_FILES="$(RTL)" SYNTH_SDC=$(SDC_$(1)) \
-	    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_$(1))" \
 	    SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_THREADS=$(THREADS) \
 	    bash -c '$(SYNTH_CMD) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }'
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true

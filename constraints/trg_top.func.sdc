@@ -63,14 +63,15 @@ set_output_delay {*}$fabric -max 380 [get_ports {scan_out[37]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[37]}]
 
 # Synchronizer first stages and held words
-set core_release [get_pins {*u_core_reset*u_sync*stage1*/D}]
+set core_release [get_pins {*u_core_reset*stage1*/RESETN *u_core_reset*stage2*/RESETN}]
 set fabric_release [get_pins {*u_fabric_reset*u_sync*stage1*/D}]
 set request_first [get_pins {*u_request_sync*stage1*/D}]
 set core_first [get_pins {*u_acknowledge_sync*stage1*/D *u_core_reset_sync*stage1*/D}]
 set command_words [get_pins {*u_ahb_slave*command_*/CLK}]
 set response [get_pins {*u_control*response_*/CLK}]
 
-# Raw rst_n is asynchronous to clk, so bound it into its synchronizer and drop its hold check.
+# Raw rst_n clears the core reset's synchronizer and is released asynchronously to clk, so bound it into the
+# clear pins and drop their removal check.
 set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n] -to $core_release
 set_false_path -hold -from [get_ports rst_n] -to $core_release
 

@@ -40,6 +40,7 @@ module trg_top
   localparam int DISPATCH_SCAN_LSB = CLUSTERS * SCAN_CLUSTER_CHAINS;
   localparam int TOP_SCAN_LSB = DISPATCH_SCAN_LSB + SCAN_DISPATCH_CHAINS;
 
+  logic core_released;
   logic core_reset;
   logic reset;
   logic fabric_reset;
@@ -83,6 +84,7 @@ module trg_top
   trg_core_reset u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
+    .released(core_released),
     .core_reset(core_reset)
   );
 
@@ -93,9 +95,14 @@ module trg_top
   );
 
   // Stage the core reset once in every level, so all leave reset at edge 16;
-  // the partitions take core_reset straight from its register and stage it at their edge
-  always_ff @(posedge clk) begin
-    reset <= core_reset;
+  // the partitions take core_reset straight from its register and stage it at their edge.
+  // Set the top's stage with the synchronizer's clear, so the link outputs are low from the third edge after rst_n falls.
+  always_ff @(posedge clk or negedge core_released) begin
+    if (!core_released) begin
+      reset <= 1'b1;
+    end else begin
+      reset <= core_reset;
+    end
   end
 
   // Event link
