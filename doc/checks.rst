@@ -230,7 +230,7 @@ hreadyout, hresp                                 0 or 1 at every sample from the
 ev_credit and fire_valid at each core reset      low from edge 16 of power-up, or from the eighth edge after
                                                  rst_n falls, ev_credit high at edges 18 to 33 and both low
                                                  again until the instrument is enabled
-hreadyout and hresp at each AHB-Lite reset       1 and 0 from the second rising edge after hresetn falls until
+hreadyout and hresp at each AHB-Lite reset       1 and 0 from the third rising edge after hresetn falls until
                                                  it rises
 Traffic at each reset in traffic                 at least one fire and one event credit in the 32 clk edges
                                                  before the fall
@@ -252,7 +252,7 @@ Every read that ends with OKAY                   data of 0 and 1 only
 ===============================================  ==============================================================
 
 At power-up the windows start where the specification first defines each output: the core reset has ended at
-clk edge 16, and hreadyout and hresp are fixed from the second hclk edge after hresetn falls (time 0 here).
+clk edge 16, and hreadyout and hresp are fixed from the third hclk edge after hresetn falls (time 0 here).
 At a later reset the outputs were already known, so they are checked straight through it. Each phase must
 reach 256 clk edges past edge 16 of its core reset, or 100 hclk edges past edge 0 of its AHB-Lite reset,
 before the next reset or the end of the run. scan_out carries the chains, which have no reset, and is only

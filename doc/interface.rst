@@ -225,7 +225,7 @@ The head entry is ``{DATA1, DATA0}``, the dependency and threshold words are ``{
 AHB-Lite reset
 --------------
 
-hresetn must stay low for at least two hclk periods. From the second rising hclk edge after it falls until it rises, hreadyout is high and hresp is 0. Edge 0 of hclk is the first rising edge at which hresetn is sampled high. A transfer whose address phase is at edge 0 or later is taken and served as above: the slave holds hreadyout low in its data phase until its own reset has ended, which takes at most three hclk periods.
+hresetn must stay low for at least two hclk periods. hreadyout is high and hresp is 0 at every rising hclk edge from the third after hresetn falls until it rises. Edge 0 of hclk is the first rising edge at which hresetn is sampled high. A transfer whose address phase is at edge 0 or later is taken and served as above: the slave holds hreadyout low in its data phase until its own reset has ended, which takes at most three hclk periods.
 
 A reset of the AHB-Lite domain alone leaves event processing running and clears DATA0 to DATA3. A core register transfer that was in flight when hresetn fell is either carried out whole or not at all, and the next transfer after the reset is served normally.
 
