@@ -173,8 +173,8 @@ AHB-Lite
 The slave takes a transfer when hsel, hready and ``htrans[1]`` are high at an edge of hclk. It takes only
 32-bit transfers at word-aligned addresses. Any other size or alignment, an address outside the map and a
 write to a read-only register end with a two-cycle ERROR. Registers in the fabric domain answer with no
-wait state. A transfer to a register in the core domain holds hreadyout low for a few hclk cycles while the
-core answers. The block decodes a 4 KiB window (haddr[11:0]).
+wait state. A transfer to a register in the core domain holds hreadyout low for at most 17 hclk cycles at the
+rated clocks while the core answers. The block decodes a 4 KiB window (haddr[11:0]).
 
 ==============  ==========  ======  ======  ===========================================================
 Address         Register    Access  Domain  Contents
