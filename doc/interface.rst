@@ -57,7 +57,7 @@ The value is a signed two's complement number. The scan ports are for production
 Edges and cycles
 ----------------
 
-All link signals are sampled at the rising edge of clk. "At edge k" means sampled high at that edge. A credit or valid pulse that is high at n consecutive edges counts n times.
+All link signals are sampled at the rising edge of clk. "At edge k" means sampled high at that edge. A credit or valid pulse that is high at n consecutive edges counts n times. Event processing does not need hclk, which may stop while no AHB-Lite transfer is in flight.
 
 Core reset
 ----------
