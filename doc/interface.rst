@@ -84,7 +84,7 @@ A core reset alone does the following:
 - the EVENTS, DROPPED and FIRES counters are cleared,
 - the head, dependency, threshold and tree tables keep their contents,
 - the rule state keeps no meaning until the next enable clears it,
-- an AHB transfer to a core register that is waiting ends with ERROR.
+- an AHB transfer to a core register that is waiting ends with ERROR, or with OKAY if the core answered it before the hclk domain saw the reset.
 
 The block holds its core reset for at least 13 clk periods (12.4 ns) after rst_n is seen low, longer than four hclk periods, so that a short pulse on rst_n is always seen in the hclk domain as well.
 
@@ -242,7 +242,7 @@ Fires of different events                              sent in event order
 TABLE write while enabled, pending or sweeping         ERROR, nothing written
 TABLE write while disabled but not idle                ERROR, nothing written
 Any core register transfer during a core reset         ERROR
-Core transfer waiting when the core reset begins       ERROR, and the command either takes effect whole or not at all
+Core transfer waiting when the core reset begins       ERROR, or OKAY if the core answered it before the hclk domain saw the reset. The command takes effect whole or not at all.
 Transfer at edge 0 after hresetn rises                 served normally, after wait states
 Core transfer soon after the core reset ends           ERROR until the hclk domain sees the core out of reset (at most 8 hclk periods after clk edge 16), then served normally
 Event or fire credit at clk edge 15 after rst_n rises  ignored
