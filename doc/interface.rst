@@ -182,7 +182,7 @@ sweeping    the rule state of every rule is being cleared
 enabled     the walker takes events
 ==========  =============================================================================
 
-Writing CONTROL.ENABLE = 1 while disabled moves to pending. When the block is idle it starts the sweep, and when the sweep ends it is enabled. Writing 1 in any other state has no effect. Writing 0 while enabled or pending disables the instrument at once, but an event whose words are being issued is finished. Writing 0 while sweeping lets the sweep finish and then disables. The block is idle when no event is being walked and no word, fire or fire handle is anywhere between the walker and the fire port. Events waiting in the ingress FIFO do not count. Fires waiting for fire credits do count, so with no fire credits the block may never become idle.
+Writing CONTROL.ENABLE = 1 while disabled moves to pending. When the block is idle it starts the sweep, and when the sweep ends it is enabled. Writing 1 in any other state has no effect. Writing 0 while enabled or pending disables the instrument at once, but an event whose words are being issued is finished. Writing 0 while sweeping lets the sweep finish and then disables. The block is idle when no event is being walked and no word, fire or fire handle is anywhere between the walker and the fire port. Events waiting in the ingress FIFO do not count. Fires waiting for fire credits do count, so with no fire credits the block may never become idle. While sweeping, IDLE may read either value.
 
 The cycle in which the walker takes an event from the ingress FIFO is not specified. While the instrument is enabled, a STATUS read that shows IDLE therefore cannot tell an event still waiting in the ingress FIFO from one the walker took a few cycles before, and the block may show either. Software must not depend on that order, and has no need to: events can arrive at any time while the instrument is enabled, so IDLE read then says nothing about a given event. IDLE is used after CONTROL.ENABLE has been written 0, to learn when the tables may be written. The walker takes no event once that write has ended with OKAY, and a TABLE write that still finds the block busy ends with ERROR and writes nothing, so you can simply retry it.
 
