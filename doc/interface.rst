@@ -57,7 +57,7 @@ The value is a signed two's complement number. The scan ports are for production
 Edges and cycles
 ----------------
 
-All link signals are sampled at the rising edge of clk. "At edge k" means sampled high at that edge. A credit or valid pulse that is high at n consecutive edges counts n times.
+All link signals are sampled at the rising edge of clk. "At edge k" means sampled high at that edge. A credit or valid pulse that is high at n consecutive edges counts n times. Event processing does not need hclk, which may stop while no AHB-Lite transfer is in flight.
 
 Core reset
 ----------
@@ -84,7 +84,7 @@ A core reset alone does the following:
 - the EVENTS, DROPPED and FIRES counters are cleared,
 - the head, dependency, threshold and tree tables keep their contents,
 - the rule state keeps no meaning until the next enable clears it,
-- an AHB transfer to a core register that is waiting ends with ERROR.
+- an AHB transfer to a core register that is waiting ends with ERROR, or with OKAY if the core answered it before the hclk domain saw the reset.
 
 The block holds its core reset for at least 13 clk periods (12.4 ns) after rst_n is seen low, longer than four hclk periods, so that a short pulse on rst_n is always seen in the hclk domain as well.
 
@@ -182,7 +182,7 @@ sweeping    the rule state of every rule is being cleared
 enabled     the walker takes events
 ==========  =============================================================================
 
-Writing CONTROL.ENABLE = 1 while disabled moves to pending. When the block is idle it starts the sweep, and when the sweep ends it is enabled. Writing 1 in any other state has no effect. Writing 0 while enabled or pending disables the instrument at once, but an event whose words are being issued is finished. Writing 0 while sweeping lets the sweep finish and then disables. The block is idle when no event is being walked and no word, fire or fire handle is anywhere between the walker and the fire port. Events waiting in the ingress FIFO do not count. Fires waiting for fire credits do count, so with no fire credits the block may never become idle.
+Writing CONTROL.ENABLE = 1 while disabled moves to pending. When the block is idle it starts the sweep, and when the sweep ends it is enabled. Writing 1 in any other state has no effect. Writing 0 while enabled or pending disables the instrument at once, but an event whose words are being issued is finished. Writing 0 while sweeping lets the sweep finish and then disables. The block is idle when no event is being walked and no word, fire or fire handle is anywhere between the walker and the fire port. Events waiting in the ingress FIFO do not count. Fires waiting for fire credits do count, so with no fire credits the block may never become idle. While sweeping, IDLE may read either value.
 
 The cycle in which the walker takes an event from the ingress FIFO is not specified. While the instrument is enabled, a STATUS read that shows IDLE therefore cannot tell an event still waiting in the ingress FIFO from one the walker took a few cycles before, and the block may show either. Software must not depend on that order, and has no need to: events can arrive at any time while the instrument is enabled, so IDLE read then says nothing about a given event. IDLE is used after CONTROL.ENABLE has been written 0, to learn when the tables may be written. The walker takes no event once that write has ended with OKAY, and a TABLE write that still finds the block busy ends with ERROR and writes nothing, so you can simply retry it.
 
@@ -191,7 +191,7 @@ AHB-Lite slave
 
 The slave takes a transfer when hsel, hready and ``htrans[1]`` are 1 at an edge of hclk (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Only 32-bit transfers (``hsize = 2``) at word-aligned addresses are taken. Any other size or alignment, an address outside the map, and a write to a read-only register end with ERROR and change nothing. The ERROR response takes two cycles (hresp high with hreadyout low, then hresp high with hreadyout high).
 
-Registers in the fabric domain answer with no wait state. Registers in the core domain are reached through a request and acknowledge handshake, and hreadyout stays low until the core has answered, which takes a few hclk cycles. Such a transfer ends with ERROR when the core is in reset, as seen from the hclk domain, at its start or at any time before it is answered.
+Registers in the fabric domain answer with no wait state. Registers in the core domain are reached through a request and acknowledge handshake, and hreadyout stays low until the core has answered, which takes at most 17 hclk cycles at the rated clocks. Such a transfer ends with ERROR when the core is in reset, as seen from the hclk domain, at its start or at any time before it is answered.
 
 ==============  ==========  ======  ======  ==============================================================
 Address         Name        Access  Domain  Contents
@@ -225,7 +225,7 @@ The head entry is ``{DATA1, DATA0}``, the dependency and threshold words are ``{
 AHB-Lite reset
 --------------
 
-hresetn must stay low for at least two hclk periods. From the second rising hclk edge after it falls until it rises, hreadyout is high and hresp is 0. Edge 0 of hclk is the first rising edge at which hresetn is sampled high. A transfer whose address phase is at edge 0 or later is taken and served as above: the slave holds hreadyout low in its data phase until its own reset has ended, which takes at most three hclk periods.
+hresetn must stay low for at least two hclk periods. hreadyout is high and hresp is 0 at every rising hclk edge from the third after hresetn falls until it rises. Edge 0 of hclk is the first rising edge at which hresetn is sampled high. A transfer whose address phase is at edge 0 or later is taken and served as above: the slave holds hreadyout low in its data phase until its own reset has ended, which takes at most three hclk periods.
 
 A reset of the AHB-Lite domain alone leaves event processing running and clears DATA0 to DATA3. A core register transfer that was in flight when hresetn fell is either carried out whole or not at all, and the next transfer after the reset is served normally.
 
@@ -242,7 +242,7 @@ Fires of different events                              sent in event order
 TABLE write while enabled, pending or sweeping         ERROR, nothing written
 TABLE write while disabled but not idle                ERROR, nothing written
 Any core register transfer during a core reset         ERROR
-Core transfer waiting when the core reset begins       ERROR, and the command either takes effect whole or not at all
+Core transfer waiting when the core reset begins       ERROR, or OKAY if the core answered it before the hclk domain saw the reset. The command takes effect whole or not at all.
 Transfer at edge 0 after hresetn rises                 served normally, after wait states
 Core transfer soon after the core reset ends           ERROR until the hclk domain sees the core out of reset (at most 8 hclk periods after clk edge 16), then served normally
 Event or fire credit at clk edge 15 after rst_n rises  ignored
