@@ -5,7 +5,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc port_region { block name pattern box } {
+proc port_region { block name patterns box } {
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   lassign $box llx lly urx ury
@@ -14,16 +14,20 @@ proc port_region { block name pattern box } {
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   set count 0
-  foreach inst [$block getInsts] {
-    if { [string match $pattern [$inst getName]] } {
-      $group addInst $inst
-      incr count
+  foreach pattern $patterns {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [$inst getName]] } {
+        $group addInst $inst
+        incr matched
+      }
     }
+    if { $matched == 0 } {
+      utl::error FLW 950 "top_regions: no instance matches $pattern"
+    }
+    incr count $matched
   }
-  if { $count == 0 } {
-    utl::error FLW 950 "top_regions: no instance matches $pattern"
-  }
-  utl::info FLW 951 "top_regions: $count instances of $pattern in $name"
+  utl::info FLW 951 "top_regions: $count instances of $patterns in $name"
 }
 
 set width $::env(DIE_WIDTH)
@@ -31,3 +35,10 @@ set height $::env(DIE_HEIGHT)
 set event_middle [expr { $::env(AHB_HEIGHT) + $::env(DISPATCH_HEIGHT) / 2.0 }]
 port_region $block fire_port u_fire_port.* [list [expr { $width - $::env(EAST_STRIP) }] [expr { $height - 60 }] $width $height]
 port_region $block event_port u_event_port.* [list 0 [expr { $event_middle - 40 }] $::env(WEST_STRIP) [expr { $event_middle + 40 }]]
+
+# Keep the core reset's synchronizer and the top's stage of it beside rst_n, which the pin placer puts at
+# x 131.5 um on the south edge once the cells are placed.
+# The timer leaves out their clear and set arcs, so the flow would not shorten a long wire between them.
+set reset_pin_x 131.5
+port_region $block core_reset [list u_core_reset.stage* {reset$*}] \
+  [list [expr { $reset_pin_x - 25 }] 0 [expr { $reset_pin_x + 25 }] $::env(AHB_HEIGHT)]
