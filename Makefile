@@ -371,7 +371,7 @@ signoff-grade-levels:
 
 project-checks:
 	$(MAKE) --no-print-directory -k check-floorplan checks check-four-state report-issue-paths check-timing-model \
-	  check-eco check-eco-flat-timing check-eco-clock-tree equiv-trg_top_eco
+	  check-eco check-eco-flat-timing check-eco-clock-tree check-eco-reset-assertion equiv-trg_top_eco
 
 # The project's checks of the grade, and the top's timing models of its views against its flat timing
 .PHONY: project-checks-grade

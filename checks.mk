@@ -23,14 +23,14 @@ TIME_LIMIT := timeout 2700
 .PHONY: check-slvt-share check-slvt-share-bad-input check-cell-count check-cell-count-bad-input
 .PHONY: check-top-channels check-top-channels-bad-input check-top-grid-drop check-top-grid-drop-bad-input
 .PHONY: check-scan-shift check-scan-shift-bad-input check-mutant-catches-bad-input
-.PHONY: check-flat-timing check-flat-timing-bad-input
+.PHONY: check-flat-timing check-flat-timing-bad-input check-reset-assertion check-reset-assertion-bad-input
 .PHONY: check-clock-tree check-clock-tree-partitions check-clock-tree-sample check-clock-tree-bad-input
 
 checks: check-slvt-share check-cell-count check-top-channels check-scan-shift check-flat-timing check-clock-tree \
-  check-clock-tree-partitions check-top-grid-drop
+  check-clock-tree-partitions check-top-grid-drop check-reset-assertion
 checks-bad-input: check-slvt-share-bad-input check-cell-count-bad-input check-top-channels-bad-input \
   check-top-grid-drop-bad-input check-scan-shift-bad-input check-flat-timing-bad-input check-clock-tree-bad-input \
-  check-mutant-catches-bad-input
+  check-mutant-catches-bad-input check-reset-assertion-bad-input
 
 # Expect a check to fail on its bad input with its message: $(1) name, $(2) command, $(3) message
 define expect_failure
@@ -184,6 +184,29 @@ check-flat-timing-bad-input:
 	  NETLISTS=$(CASES)/check_flat_timing/slow_crossing.v SPEFS= ESTIMATED=0 CLOCK_TREE_BUILT=0 \
 	  SDC=$(CASES)/check_flat_timing/slow_crossing.sdc REPORT_DIR=$(CHECKS) \
 	  sta -no_splash -exit scripts/check_flat_timing.tcl,^FAIL  flat_timing func SS setup -718)
+
+# The fall of rst_n through the core reset's clear and set arcs to every register it resets, flat at the slow
+# corner, in one clk period (doc/checks.rst, Core reset assertion)
+RESET_REQUIRED := *u_event_port.ev_credit* *u_fire_port.fire_valid* u_dispatch/* u_cluster_0/* u_cluster_1/* \
+  u_cluster_2/* u_cluster_3/*
+check-reset-assertion: $(FLAT_INPUTS)
+	@$(JOINED_GUARD); $(STA_LOCK); folder=$(CHECKS)/reset_assertion; mkdir -p $$folder; \
+	CORNER=SS TOP=trg_top NETLISTS="$(CHECK_NETLISTS)" SPEFS="$(call flat_spefs,SS)" ESTIMATED=$(FLAT_ESTIMATED) \
+	  CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SDC=$(FLAT_SDC_func) REQUIRED="$(RESET_REQUIRED)" \
+	  REPORT_DIR=$$folder $(TIME_LIMIT) sta -no_splash -exit scripts/check_reset_assertion.tcl \
+	  > $$folder/reset_assertion.log 2>&1; \
+	sed -n '/^reset_assertion: rst_n reaches/,$$p' $$folder/reset_assertion.log; \
+	grep -q -E "^(PASS|FAIL)" $$folder/reset_assertion.log || \
+	  { echo "FAIL  reset_assertion: no verdict, see $$folder/reset_assertion.log"; tail -3 $$folder/reset_assertion.log; exit 1; }; \
+	grep -q "^PASS" $$folder/reset_assertion.log
+
+# A core reset that rst_n reaches only through the synchronizer's data input, as a synchronous design has it
+check-reset-assertion-bad-input:
+	$(call expect_failure,reset_assertion,env CORNER=SS TOP=trg_top \
+	  NETLISTS=$(CASES)/check_reset_assertion/sync_only.v SPEFS= ESTIMATED=0 CLOCK_TREE_BUILT=0 \
+	  SDC=$(CASES)/check_reset_assertion/sync_only.sdc \
+	  REQUIRED="*u_event_port.ev_credit* *u_fire_port.fire_valid*" REPORT_DIR=$(CHECKS) \
+	  sta -no_splash -exit scripts/check_reset_assertion.tcl,^FAIL  reset_assertion: no path from rst_n through a clear or set arc reaches)
 
 # Hold at the fast corner with the wires' early delay cut from the SDC's 0.95 to 0.81 (0.85 x 0.95), as a
 # stand-in for the minimum-RC corner that the kit's one set of RC rules lacks (doc/constraints.rst, Hold margin)

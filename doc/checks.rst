@@ -32,6 +32,9 @@ Check                  Holds                                       Limit        
                        of the placed netlists                      length and pattern   and sign-off; plan, Scan and test
 ``top_grid_drop``      static drop of the top's grid with each     2.0% of 0.7 V        Requirements, section Targets;
                        partition's current over its supply pins                         plan, Power grid
+``reset_assertion``    delay from the fall of rst_n through the    one clk period       Interface specification, section Core
+                       core reset's clear and set arcs to every                         reset
+                       register that it resets, flat at SS
 =====================  ==========================================  ===================  ======================================
 
 The starting utilization of 62% in each partition and the die ratio are held by ``scripts/check_floorplan.py``
@@ -66,6 +69,8 @@ Target                             Runs                                         
                                    example design, to see the check pass
 ``check-top-grid-drop``            ``scripts/check_top_grid_drop.py`` on the top's DEF, the bump   15 s
                                    sources and the partitions' power in ``runs/signoff.csv``
+``check-reset-assertion``          ``scripts/check_reset_assertion.tcl`` on the joined levels in   3 min
+                                   one ``sta`` session
 =================================  ==============================================================  ======
 
 The targets copy each level's files to ``build/checks/levels/`` once the stage's stamp shows that the flow has
@@ -128,6 +133,23 @@ inverters left without loads by repair, have no net in the SPEF, so they are cou
 
 A negative slack fails the check unless ``signoff/pending`` lists it under ``flat_timing CHECK MODE CORNER``,
 for example ``flat_timing hold func FF``.
+
+Core reset assertion
+--------------------
+
+The interface specification holds ev_credit and fire_valid low from the third rising clk edge after rst_n
+falls. rst_n clears the core reset's synchronizer at once, and the clear sets ``core_reset`` and the top's
+stage of it. Each register that the core reset clears must therefore see it before the second edge after the
+fall, and the timer leaves the clear and set arcs out of every other check. ``reset_assertion`` links the
+levels as ``flat_timing`` does, with the slow corner's parasitics, turns those arcs on
+(``sta_preset_clear_arcs_enabled``), and bounds the path from the rst_n pin to every register's data pin to
+one clk period (952 ps, 833 ps at the 1200 MHz grade) with ``-ignore_clock_latency``. The fall is taken at
+the ideal clk edge that first samples it, and the register's own clock latency earns no credit.
+
+The check prints the worst path into the top and into each partition copy, and writes the three worst paths
+to ``build/checks/reset_assertion/reset_assertion.rpt``. It fails when a path misses the bound, when rst_n
+reaches no register, or when it does not reach ``ev_credit``, ``fire_valid`` and a register in every
+partition copy through a clear or set arc.
 
 Clock tree
 ----------
@@ -548,6 +570,8 @@ Check                  Bad input                                       Expected 
                        tied low
 ``mutant_catches``     ``before.csv`` and ``after.csv``: a control     ``FAIL  1 mutants caught before``
                        mutant caught by the shares run, then missed
+``reset_assertion``    ``sync_only.v``: rst_n enters the core reset    ``FAIL  reset_assertion: no path from rst_n
+                       only through its synchronizer's data input      through a clear or set arc reaches``
 =====================  ==============================================  ============================================
 
 Mutant comparison

@@ -18,7 +18,7 @@ ECO_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/trg_top/config.mk) NUM_CORE
   SDC_FILE=$(abspath $(ECO_FLOW_SDC)) ABSTRACT_DIR=$(abspath $(BUILD)) WORK_HOME=$(abspath $(ECO)/orfs)
 
 .PHONY: eco eco-start $(addprefix eco-,$(ECO_STAGES)) eco-final equiv-trg_top_eco flow-check-trg_top_eco \
-  check-eco check-eco-bad-input check-eco-flat-timing check-eco-clock-tree signoff-trg_top_eco
+  check-eco check-eco-bad-input check-eco-flat-timing check-eco-clock-tree check-eco-reset-assertion signoff-trg_top_eco
 eco: eco-final
 
 # Every build of the base's levels ends with the revision, so that make signoff rebuilds it too
@@ -186,6 +186,16 @@ check-eco-flat-timing: eco-copies
 	  grep -E "^(PASS|FAIL)" $$log || { echo "FAIL  flat_timing $$run: no verdict, see $$log"; tail -3 $$log; status=1; }; \
 	  grep -q "^PASS" $$log || status=1; \
 	done; exit $$status
+
+check-eco-reset-assertion: eco-copies
+	@$(STA_LOCK); folder=$(ECO_CHECKS)/reset_assertion; mkdir -p $$folder; \
+	CORNER=SS TOP=trg_top NETLISTS="$(ECO_NETLISTS)" SPEFS="$(ECO_SPEFS)" ESTIMATED=0 CLOCK_TREE_BUILT=1 \
+	  SDC=constraints/$(ECO_CHECK_SDC).func.sdc REQUIRED="$(RESET_REQUIRED)" REPORT_DIR=$$folder \
+	  $(TIME_LIMIT) sta -no_splash -exit scripts/check_reset_assertion.tcl > $$folder/reset_assertion.log 2>&1; \
+	sed -n '/^reset_assertion: rst_n reaches/,$$p' $$folder/reset_assertion.log; \
+	grep -q -E "^(PASS|FAIL)" $$folder/reset_assertion.log || \
+	  { echo "FAIL  reset_assertion: no verdict, see $$folder/reset_assertion.log"; tail -3 $$folder/reset_assertion.log; exit 1; }; \
+	grep -q "^PASS" $$folder/reset_assertion.log
 
 check-eco-clock-tree: eco-copies
 	@$(STA_LOCK); mkdir -p $(ECO_CHECKS)/clock_tree; \
