@@ -149,7 +149,7 @@ The handshake makes that bound sufficient. The hclk side loads the command regis
 ====================  ====================================  =======================================  ======
 Crossing              From                                  To                                       Bound
 ====================  ====================================  =======================================  ======
-rst_n                 port rst_n                            ``u_core_reset.u_sync`` stage1 (clk)     952 ps
+rst_n                 port rst_n                            ``u_core_reset`` clear pins (clk)        952 ps
 hresetn               port hresetn                          ``u_fabric_reset.u_sync`` stage1 (hclk)  952 ps
 request               hclk                                  ``u_request_sync`` stage1 (clk)          952 ps
 command words         ``u_ahb_slave`` ``command_*`` (hclk)  clk                                      952 ps
@@ -158,7 +158,7 @@ core reset into hclk  clk (the top's ``reset`` register)    ``u_core_reset_sync`
 response              ``u_control`` ``response_*`` (clk)    hclk                                     952 ps
 ====================  ====================================  =======================================  ======
 
-The SDC finds each synchronizer by the name of its ``trg_sync`` instance and the ``stage1`` register inside it, and names the register's data pin (D). The exceptions therefore match the synthesized netlist and the flat layout alike, and leave the scan path into the same flip-flop timed. The held words are named by their source registers' clock pins, with the other domain's clock as the end. A crossing that the design adds later is timed between the two clocks as if they were related and fails, so you must add its exception here and its entry in the configuration.
+The SDC finds each synchronizer by the name of its ``trg_sync`` instance and the ``stage1`` register inside it, and names the register's data pin (D). The core reset's synchronizer is the exception: rst_n clears both of its stages, so the SDC names their clear pins (RESETN) and bounds the release there. The exceptions therefore match the synthesized netlist and the flat layout alike, and leave the scan path into the same flip-flop timed. The held words are named by their source registers' clock pins, with the other domain's clock as the end. A crossing that the design adds later is timed between the two clocks as if they were related and fails, so you must add its exception here and its entry in the configuration.
 
 The configuration of the top lists the same crossings as ``[[crossing]]`` entries, from which sign-off checks the synchronizers' structure and the qualifiers of the held words.
 
@@ -174,7 +174,7 @@ qualified      ``u_host.u_ahb_slave.command_*``  loaded under the synchronized r
 qualified      ``u_host.u_control.response_*``   loaded under the synchronized acknowledge
 =============  ================================  =======================================================================
 
-The partitions have one clock and no crossing. Their core_reset input is synchronous, because the top synchronizes rst_n and registers the result.
+The partitions have one clock and no crossing. Their core_reset input comes from a register of the top that the synchronizer's clear sets at once and that clk releases, so the release is timed as a port path. The partition's own stage of it can catch the set as it changes. Its next sample is high, and the partition's registers are in reset from the third edge after rst_n falls whichever way the first sample resolves.
 
 Scan
 ----

@@ -137,7 +137,11 @@ its track.
 The placer puts the merge queues in the middle channel, next to the clusters' fire record pins, and not in
 the east strip: each queue then takes its cluster's records over a short wire, and only the merged stream
 of 32 bits runs to the fire port. The fire port and the event port are held in regions next to their pins
-(``flow/scripts/top_regions.tcl``), so that the late change moves pins and a few registers only.
+(``flow/scripts/top_regions.tcl``), so that the late change moves pins and a few registers only. A third
+region of 50 um in the AHB region holds the core reset's synchronizer and the top's stage of it beside rst_n.
+The timer does not see the path from rst_n through their clear and set pins, so without the region the
+flow placed the stage in the middle of the die behind 600 ps of slew buffers (``doc/checks.rst``, section
+Core reset assertion).
 
 Power grid
 ----------

@@ -128,13 +128,15 @@ The hclk tree is small: its reference register is reached 89.0 ps after the hclk
 Resets
 ------
 
-rst_n resets the core and hresetn the AHB-Lite slave. Both are asynchronous, active low, and enter a
-two-stage synchronizer of their own domain inside the block. The constraints bound each from its pin to
-the synchronizer's first stage at 952 ps and drop its hold check, so you need not time them beyond that
-bound.
+rst_n resets the core and hresetn the AHB-Lite slave. Both are asynchronous and active low. rst_n clears a
+two-stage synchronizer of clk at once, and hresetn enters a two-stage synchronizer of hclk. The
+constraints bound rst_n to the clear pins of its synchronizer and hresetn to the first stage of its own at
+952 ps, and drop their hold checks, so you need not time them beyond that bound.
 
-Hold rst_n low for at least two clk periods and hresetn for at least two hclk periods. The core then
-leaves reset as follows, with edge 0 the first rising edge of clk at which rst_n is sampled high:
+Hold rst_n low for at least two clk periods and hresetn for at least two hclk periods. From the third
+rising clk edge after rst_n falls, the block ignores ev_valid and fire_credit and holds ev_credit and
+fire_valid low. The core then leaves reset as follows, with edge 0 the first rising edge of clk at which
+rst_n is sampled high:
 
 ===========  ======================================================================
 clk edge     What happens

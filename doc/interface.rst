@@ -62,7 +62,7 @@ All link signals are sampled at the rising edge of clk. "At edge k" means sample
 Core reset
 ----------
 
-rst_n must stay low for at least two clk periods. While the core reset is asserted, the block ignores ev_valid and fire_credit, holds ev_credit and fire_valid low, and answers every AHB transfer to a core register with ERROR.
+rst_n must stay low for at least two clk periods. From the third rising edge of clk after rst_n falls, the block ignores ev_valid and fire_credit and holds ev_credit and fire_valid low, until the edges that the table below gives. A pulse of the minimum is sampled low at two edges, so for it this third edge is edge 0. While the hclk domain sees the core reset, every AHB transfer to a core register ends with ERROR (section AHB-Lite slave).
 
 Edge 0 is the first rising edge of clk at which rst_n is sampled high. Because rst_n is asynchronous, this edge can be one period later than the edge that follows its rise, so two parties that share rst_n can leave reset one edge apart.
 
@@ -191,7 +191,7 @@ AHB-Lite slave
 
 The slave takes a transfer when hsel, hready and ``htrans[1]`` are 1 at an edge of hclk (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Only 32-bit transfers (``hsize = 2``) at word-aligned addresses are taken. Any other size or alignment, an address outside the map, and a write to a read-only register end with ERROR and change nothing. The ERROR response takes two cycles (hresp high with hreadyout low, then hresp high with hreadyout high).
 
-Registers in the fabric domain answer with no wait state. Registers in the core domain are reached through a request and acknowledge handshake, and hreadyout stays low until the core has answered, which takes at most 17 hclk cycles at the rated clocks. Such a transfer ends with ERROR when the core is in reset, as seen from the hclk domain, at its start or at any time before it is answered.
+Registers in the fabric domain answer with no wait state. Registers in the core domain are reached through a request and acknowledge handshake, and hreadyout stays low until the core has answered, which takes at most 17 hclk cycles at the rated clocks. Such a transfer ends with ERROR when the core is in reset, as seen from the hclk domain, at its start or at any time before it is answered. The hclk domain sees the core reset within four hclk periods (10 ns) of the fall of rst_n.
 
 ==============  ==========  ======  ======  ==============================================================
 Address         Name        Access  Domain  Contents

@@ -83,7 +83,7 @@ The top holds the event and fire port registers next to their pins, the ev_credi
 Resets
 ------
 
-rst_n passes a two-stage synchronizer and a hold counter that keeps the core reset asserted for at least 13 cycles (12.4 ns), so that a short pulse is always seen in the hclk domain, where four periods take 10 ns. The core reset then reaches every level through the same number of pipeline registers, and all levels leave reset at the same edge. Every register that needs a reset uses it synchronously, because the kit's scan flip-flops have no asynchronous reset. hresetn passes its own two-stage synchronizer. The AHB-Lite address phase is captured in registers that the fabric reset does not clear, so that a transfer started right after hresetn rises is served when the slave leaves reset.
+rst_n clears a two-stage synchronizer at once and is released through it on clk, and a hold counter keeps the core reset asserted for at least 13 cycles (12.4 ns) after the release, so that a short pulse is always seen in the hclk domain, where four periods take 10 ns. The core reset then reaches every level through the same number of pipeline registers, and all levels leave reset at the same edge. The synchronizer's clear also sets the core reset register and the top's stage of it, so the top is in reset from the second clk edge after rst_n falls and the partitions from the third, and ev_credit and fire_valid are low from the third edge even after a pulse of the two-period minimum. These four registers are the only ones with an asynchronous set or clear. Every other register that needs a reset uses it synchronously, because the kit's scan flip-flops have no asynchronous reset. hresetn passes its own two-stage synchronizer. The AHB-Lite address phase is captured in registers that the fabric reset does not clear, so that a transfer started right after hresetn rises is served when the slave leaves reset.
 
 Sizing
 ------
@@ -124,7 +124,7 @@ The SRAM power figures of the requirements (2.4 mW for a 256x128, 1.4 mW for a 2
 Scan and test
 -------------
 
-Every flip-flop is scanned. Each chain stays in one clock domain and within about 3,000 flip-flops, and no chain ends on a synchronizer's first stage. A cluster brings eight chains out as pins, the dispatch two, and the top adds three chains in clk and one in hclk, 38 in all on scan_in and scan_out. In the RTL the scan ports stand unconnected inside each level, and the chains are stitched in the layout.
+Every flip-flop is scanned but the four of the core reset: the synchronizer's ``stage1`` and ``stage2``, ``core_reset`` and the top's ``reset``. They have an asynchronous clear or set, which no scan flip-flop of the kit has, so they stay out of the chains. A test holds rst_n high while it shifts, and can set all four from rst_n. Each chain stays in one clock domain and within about 3,000 flip-flops, and no chain ends on a synchronizer's first stage. A cluster brings eight chains out as pins, the dispatch two, and the top adds three chains in clk and one in hclk, 38 in all on scan_in and scan_out. In the RTL the scan ports stand unconnected inside each level, and the chains are stitched in the layout.
 
 Late change
 -----------
