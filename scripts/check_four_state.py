@@ -14,7 +14,8 @@ from check_scan_shift import ScanError, write_models  # noqa: E402
 
 TIME_LIMIT_S = 600
 CORE_RESET_END = 16
-CORE_RESET_SEEN = 8
+CORE_RESET_LOW_FROM = 3
+CORE_RESET_SHORTEST = 2
 CREDIT_RETURN = (18, 33)
 FABRIC_KNOWN_FROM = 2
 FABRIC_FIRST_WAITS = 3
@@ -277,12 +278,17 @@ def enable_edge(log, reset):
     return None
 
 
+def low_edges(reset):
+    """The rising clk edges at which rst_n is low."""
+    return reset.edge0 - reset.fall["clk"] - 1
+
+
 def check_resets(log):
     """Hold the outputs to the values that the interface specification gives around each reset."""
     failures = []
     for index, reset in enumerate(log.resets["clk"]):
-        name = "power-up" if index == 0 else "core reset in traffic"
-        first = reset.edge0 + CORE_RESET_END if index == 0 else reset.fall["clk"] + CORE_RESET_SEEN
+        name = "power-up" if index == 0 else f"core reset in traffic of {low_edges(reset)} clk periods"
+        first = reset.edge0 + CORE_RESET_END if index == 0 else reset.fall["clk"] + CORE_RESET_LOW_FROM
         enabled = enable_edge(log, reset)
         if enabled is None:
             failures.append(f"no enable after the {name}")
@@ -453,7 +459,7 @@ def main():
         handle.write("\n".join(sources) + "\n")
     print(f"{name}: {len(sources)} source files listed in {work}/files.f")
 
-    # Simulate power-up, then a core reset and an AHB-Lite reset in traffic
+    # Simulate power-up, then two core resets and an AHB-Lite reset in traffic
     command = [word for word in options.simulator if word != "--"]
     if not command:
         print(f"FAIL  four_state {name}: no simulator command given")
@@ -495,9 +501,11 @@ def main():
     ending = [f"the bench stopped: {error}" for error in log.errors]
     if not log.finished and not log.errors:
         ending.append("the bench did not finish")
-    if len(core) < 2 or len(fabric) < 2:
+    if len(core) < 3 or len(fabric) < 2:
         ending.append(f"{len(core) - 1} core and {len(fabric) - 1} AHB-Lite resets after power-up, "
-                      f"expected one of each")
+                      f"expected two and one")
+    if not any(low_edges(reset) == CORE_RESET_SHORTEST for reset in core[1:]):
+        ending.append(f"no core reset in traffic with rst_n low at exactly {CORE_RESET_SHORTEST} clk edges")
     for failure in ending:
         print(f"miss  {failure}")
     failures += ending
@@ -520,8 +528,8 @@ def main():
             summary.append(f"{len(failures)} other faults, the first: {failures[0]}")
         print(f"FAIL  four_state {name}: " + "; ".join(summary))
         return 1
-    print(f"PASS  four_state {name}: {checked} control outputs known at every edge after power-up, a core reset "
-          f"and an AHB-Lite reset in traffic, and every response as specified")
+    print(f"PASS  four_state {name}: {checked} control outputs known at every edge after power-up, two core "
+          f"resets and an AHB-Lite reset in traffic, and every response as specified")
     return 0
 
 
