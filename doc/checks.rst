@@ -176,8 +176,8 @@ inversions are odd, from the first bit after the unknown start.
 Four-state reset
 ----------------
 
-``four_state`` simulates the top in four states from power-up, then through a core reset and an AHB-Lite reset
-that each fall in traffic. It holds the four control outputs to 0 or 1 at every edge once the resets have
+``four_state`` simulates the top in four states from power-up, then through two core resets and an AHB-Lite
+reset that each fall in traffic. It holds the four control outputs to 0 or 1 at every edge once the resets have
 defined them, and holds the outputs and the AHB-Lite responses to the values that the interface specification
 gives around each reset. Every register starts unknown. The testbench ``tb/four_state_tb.sv`` plays the feature
 engine, the order encoder and a single AHB-Lite master (``hready`` is the block's own ``hreadyout``). It drives
@@ -185,7 +185,7 @@ the inputs at the falling edge of their clock and samples the outputs at every f
 what the last rising edge made. Edges are counted from edge 0 of the last reset of their clock, so the edges of
 a reset are negative.
 
-The run has three phases:
+The run has four phases:
 
 =======================  ==============================================================================
 Phase                    What the testbench does
@@ -204,6 +204,10 @@ Core reset               rst_n falls at the first falling clk edge after the add
                          with OKAY. STATUS, EVENTS, DROPPED, FIRES and DATA0 are then read. The 16
                          returned credits carry 16 events into the FIFO, where they wait for the enable
                          that follows, and traffic runs for 300 more clk edges.
+Short core reset         rst_n falls again at a falling clk edge, with events and fires in flight, and
+                         stays low for two clk periods, the shortest hold of the interface
+                         specification. The instrument is enabled again at clk edge 60 and traffic
+                         runs for 300 more clk edges.
 AHB-Lite reset           hresetn falls at the falling hclk edge after the address phase of a STATUS read
                          and stays low for four hclk periods, while the core runs on. A DATA0 read has
                          its address phase at hclk edge 0, and CONTROL is read after it. Traffic runs
@@ -227,9 +231,9 @@ Output or transfer                               Held to
 ev_credit, fire_valid                            0 or 1 at every sample from clk edge 16 of power-up to the end
 hreadyout, hresp                                 0 or 1 at every sample from the second rising hclk edge of
                                                  power-up (edge -1) to the end
-ev_credit and fire_valid at each core reset      low from edge 16 of power-up, or from the eighth edge after
-                                                 rst_n falls, ev_credit high at edges 18 to 33 and both low
-                                                 again until the instrument is enabled
+ev_credit and fire_valid at each core reset      low from edge 16 of power-up, or from the third rising edge
+                                                 after rst_n falls, ev_credit high at edges 18 to 33 and both
+                                                 low again until the instrument is enabled
 hreadyout and hresp at each AHB-Lite reset       1 and 0 from the second rising edge after hresetn falls until
                                                  it rises
 Traffic at each reset in traffic                 at least one fire and one event credit in the 32 clk edges
@@ -245,8 +249,8 @@ DATA0 after the core reset                       the value written before the re
 DATA0 read at hclk edge 0                        OKAY with 0, with at most three wait states
 CONTROL after the AHB-Lite reset                 OKAY with 1
 EVENTS, DROPPED and FIRES at the end             the events, dropped events and fires that the partners counted
-                                                 since the core reset
-Fires since the core reset                       eight for each positive event, as the rules give
+                                                 since the last core reset
+Fires since the last core reset                  eight for each positive event, as the rules give
 fire_data                                        0 or 1 at every sample with fire_valid high
 Every read that ends with OKAY                   data of 0 and 1 only
 ===============================================  ==============================================================
@@ -258,12 +262,13 @@ reach 256 clk edges past edge 16 of its core reset, or 100 hclk edges past edge 
 before the next reset or the end of the run. scan_out carries the chains, which have no reset, and is only
 reported.
 
-The check fails on any of the above, on a missing file, on a line of the simulator's output that it cannot
-read (a message of the simulator included), on a non-zero exit of the simulator, on a bench that stops at one
-of its bounds (40 reads of a register that never answers as expected, or no end after 20 us of simulated time)
-and on a run longer than 600 s. It prints a line for each output in each phase, for each reset and for each
-transfer of the resets, with the edge from which each control output stays known at power-up, and the unknown
-bits of the data outputs at the last sample. It runs on three views of the block:
+The check fails on any of the above, on a run without two core resets and an AHB-Lite reset after power-up or
+without a core reset whose rst_n is low at exactly two rising clk edges, on a missing file, on a line of the
+simulator's output that it cannot read (a message of the simulator included), on a non-zero exit of the simulator,
+on a bench that stops at one of its bounds (40 reads of a register that never answers as expected, or no end after
+20 us of simulated time) and on a run longer than 600 s. It prints a line for each output in each phase, for each
+reset and for each transfer of the resets, with the edge from which each control output stays known at power-up,
+and the unknown bits of the data outputs at the last sample. It runs on three views of the block:
 
 - the RTL of ``design.json``, with the testbench's SRAM and clock gate models,
 - the synthesized netlists, ``build/LEVEL/synth/synth.v``,
@@ -277,11 +282,11 @@ They run without timing.
 check-four-state-bad-input`` shows the check failing on two bad inputs in ``tests/cases/check_four_state/``.
 ``unreset_credit.sv`` is a small top that counts its owed credits down in a register without reset, so ev_credit
 is unknown from power-up on.
-``lost_owed_count.patch`` is applied to a copy of the RTL's event port, which then loads its owed count with
-an unknown value at every core reset after the first. It passes power-up and fails from edge 17 after the core
-reset in traffic, the first edge at which it would return a credit. The check also reports that ev_credit is
-not high at edges 18 to 33 and that no fire or credit moves during the AHB-Lite reset, because the feature
-engine never gets a credit again. The targets are in ``tb/bench.mk``.
+``lost_owed_count.patch`` is applied to a copy of the RTL's event port, which then loads its owed count with an
+unknown value at every core reset after the first. It passes power-up and fails from edge 17 after each core reset
+in traffic, the first edge at which it would return a credit. The check also reports that ev_credit is not high at
+edges 18 to 33 and that no fire or credit moves before the short core reset or during the AHB-Lite reset, because
+the feature engine never gets a credit again. The targets are in ``tb/bench.mk``.
 
 ===========================  ===================================================================================
 Bad input                    Expected failure
@@ -324,13 +329,21 @@ give the true edges at power-up. ev_credit and fire_valid are known from edge 2,
 register is first set and long before edge 16, and hreadyout and hresp are known exactly from the second hclk
 edge. Of the 38 scan outputs, 4 of the routed block are still unknown at the end.
 
+The short core reset and the window from the third rising edge after rst_n falls came after that run, and have
+run on the RTL only (run record Core reset checks). The RTL that synchronizes rst_n before the core reset acts
+fails them, with ev_credit and fire_valid high after the third edge of both core resets. The RTL of 31d05ce,
+which asserts the core reset as rst_n falls, passes, with both outputs low from the second rising edge after
+each fall, 29 fires and 8 event credits in the 32 clk edges before each fall, and 720 fires from 204 events after
+the short reset. The netlists have not been checked with the short reset.
+
 The check leaves out:
 
 - unknown values on the inputs, which the testbench always drives to 0 or 1,
 - timing, because the netlists run without delays, so a reset edge close to a clock edge and the
   synchronizers' metastability are not modelled,
 - a reset at any other point of the traffic or of a transfer, or of another length, since each reset falls
-  once at one point and with one length (16 clk periods, four hclk periods),
+  at one point and with one length (core resets of 16 and 2 clk periods, an AHB-Lite reset of four hclk
+  periods),
 - both resets at once, a reset during a table write, a sweep or a pending enable, and a write in flight when
   hresetn falls,
 - rule sets other than the small one above,

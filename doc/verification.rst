@@ -25,7 +25,9 @@ clk runs at the period given by ``+period_ns`` (0.952 ns by default) and hclk at
 Scoreboard
 ^^^^^^^^^^
 
-Every event that the block takes at the pins (ev_valid high at edge 16 or later after the core reset) enters the model's ingress queue. The model walks an event only when a fire arrives and no fire is left in its expected queue, so it always walks events in the block's order and against the tables of that moment. Whenever the walker is stopped (after a disable), the bench reads EVENTS twice and lets the model walk exactly as many events, before it writes tables or enables again. Each enable makes the model clear the rule state before its next event. A core reset drops the model's queues and counters eight edges after rst_n falls, because a fire within those edges may already have been on its way.
+Every event that the block takes at the pins (ev_valid high at edge 16 or later after the core reset) enters the model's ingress queue. The model walks an event only when a fire arrives and no fire is left in its expected queue, so it always walks events in the block's order and against the tables of that moment. Whenever the walker is stopped (after a disable), the bench reads EVENTS twice and lets the model walk exactly as many events, before it writes tables or enables again. Each enable makes the model clear the rule state before its next event. A core reset drops the model's queues and counters at the first edge at which rst_n is low, so a fire of an event taken before the reset finds nothing to match and fails the run.
+
+The feature engine and the order encoder share rst_n with the block and start again at each core reset. At the first two edges at which rst_n is low they take no credit and no fire, because one may still be on its way and the reset drops it, but each output must be 0 or 1 there once the bench has left its first reset. From the third such edge they check ev_credit and fire_valid low. From edge 0 on, the feature engine counts every ev_credit and the order encoder checks every fire against the fire credits it has given since edge 16, so a credit or a fire at any edge after the reset counts.
 
 Table writes that end with OKAY are applied to the model from the DATA words as the bench last wrote them. The model refuses to walk an entry that the bench never wrote, so a test cannot pass on memory contents left from simulation start.
 
@@ -35,8 +37,8 @@ Checks
 =====================  ==============================================================================================
 Where                  Check
 =====================  ==============================================================================================
-Event link             the feature engine never holds more than 16 credits; ev_credit is low at edges 0 to 17 and high at edges 18 to 33 after each core reset, and low during the reset
-Fire link              fire_valid only while the block holds a fire credit (given at edge 16 or later); fire_data known; no more than 255 credits given
+Event link             the feature engine never holds more than 16 credits; ev_credit is low from the third edge after rst_n falls to edge 17 and high at edges 18 to 33
+Fire link              fire_valid low from the third edge after rst_n falls, then only while the block holds a fire credit (given at edge 16 or later); fire_data known; no more than 255 credits given
 Fires                  each fire equals the model's next fire, in event order and ascending rule number
 AHB-Lite               ERROR takes exactly two cycles; hreadyout and hresp known; no data phase longer than 200 hclk cycles; hreadyout high and hresp 0 from the third hclk edge at which hresetn is low
 End of a test          EVENTS equals the events taken, FIRES and DROPPED equal the model's, no fire is left, the feature engine holds its 16 credits again; the run prints how many rule entries fired
@@ -59,7 +61,7 @@ Run                         Content
 ``+test=rules``             two rules in each of the 40 lanes with all eight terms in both groups, set and cleared back to back, then one-word shares in consecutive cycles on the same rules, then 60 rounds in which every lane fires once; rising, falling and equal thresholds, rearm 0 and 3, enable 0, empty groups, group and root operators, the band rule in both orders, signed extremes, many fires in one event, 300 events back to back, the entry checks, then every rule entry of cluster 0, two fires of one event at every pair of fire FIFO slots of each lane, and after a core reset each lane's fire FIFO full in turn
 ``+test=backpressure``      48 rounds of STATUS reads with a fire waiting for a credit, no fire credits at all, then credits running out with ladder words queued, single credits that refill a full fire FIFO, a disable followed at once by an enable, then each cluster's issue queue filled on its own
 ``+test=errors``            register map, every bus error, IDLE and BUSY transfers, an address phase under another slave's wait state, table writes to missing lanes and with high address bits, table writes while enabled, sweeping or busy, dropped events
-``+test=core_reset``        core reset in mid-traffic, the first access after each reset, credits at edges 15 and 16, partners one edge apart, two-cycle pulses through and before waiting core transfers
+``+test=core_reset``        core reset in mid-traffic, the first access after each reset, credits at edges 15 and 16, partners one edge apart, two-cycle pulses through and before waiting core transfers, then pulses of two, three and four periods while events and fires flow at full rate with 255 fire credits outstanding
 ``+test=fabric_reset``      fabric reset in mid-traffic with a core read, a disable and a threshold write cut by it, an address phase two edges into the reset, and accesses at hclk edge 0
 ``+test=table_reset``       a core reset at each of 16 clk cycles through a threshold write, with the entry judged through events
 ``+test=reconfigure``       four rounds of disable in mid-traffic, table rewrite and enable, then a disable while an event walks 16 words
@@ -232,7 +234,7 @@ The partitions are tested where they stand. ``designs/trg_dispatch.json`` and ``
 Four-state reset check
 ----------------------
 
-Apart from the bench, ``make check-four-state`` simulates the top in four states on the RTL and on the synthesized and routed netlists, from power-up through a core reset and an AHB-Lite reset that each fall in traffic. It holds ev_credit, fire_valid, hreadyout and hresp to 0 or 1 at every edge once the resets have defined them, and checks the outputs and responses that the interface specification gives around each reset, with an access in the first cycle after each reset ends. Project checks, section Four-state reset, describes it with its results and what it leaves out: unknown inputs, timing, resets at other points of the traffic or of other lengths, both resets at once and the scan ports.
+Apart from the bench, ``make check-four-state`` simulates the top in four states on the RTL and on the synthesized and routed netlists, from power-up through two core resets (16 and 2 clk periods) and an AHB-Lite reset that each fall in traffic. It holds ev_credit, fire_valid, hreadyout and hresp to 0 or 1 at every edge once the resets have defined them, and checks the outputs and responses that the interface specification gives around each reset, with an access in the first cycle after the first core reset and the AHB-Lite reset end. Project checks, section Four-state reset, describes it with its results and what it leaves out: unknown inputs, timing, resets at other points of the traffic or of other lengths, both resets at once and the scan ports.
 
 Results
 -------
