@@ -232,8 +232,8 @@ ev_credit, fire_valid                            0 or 1 at every sample from clk
 hreadyout, hresp                                 0 or 1 at every sample from the second rising hclk edge of
                                                  power-up (edge -1) to the end
 ev_credit and fire_valid at each core reset      low from edge 16 of power-up, or from the third rising edge
-                                                 after rst_n falls, ev_credit high at edges 18 to 33 and both
-                                                 low again until the instrument is enabled
+                                                 after rst_n falls, ev_credit high at edges 18 to 33 and both low
+                                                 again until the instrument is enabled
 hreadyout and hresp at each AHB-Lite reset       1 and 0 from the second rising edge after hresetn falls until
                                                  it rises
 Traffic at each reset in traffic                 at least one fire and one event credit in the 32 clk edges
