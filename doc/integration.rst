@@ -37,17 +37,17 @@ Pins
 ----
 
 Pins are on M4 and M5, with two fire pins of the base on M6. Positions are in um from the die's
-south-west corner (run record "Top timing models against flat timing", section Ports of the compared
-views). The abstract of each revision (``trg_top.lef``) holds the exact shapes.
+south-west corner (run record "Core reset repair", section Other results). The abstract of each revision
+(``trg_top.lef``) holds the exact shapes.
 
 ==================================  =====  =======  ==============================  ==============================
 Ports                               Edge   Layer    Base                            Late change
 ==================================  =====  =======  ==============================  ==============================
-ev_valid, ev_data[63:0], ev_credit  west   M4       y 161.77 to 180.11              as the base
-fire_valid, fire_data[31:0]         east   M4, M6   y 312.68 to 316.18              north, M5, x 605.63 to 612.88
+ev_valid, ev_data[63:0], ev_credit  west   M4       y 161.77 to 180.37              as the base
+fire_valid, fire_data[31:0]         east   M4, M6   y 312.68 to 315.66              north, M5, x 605.63 to 612.88
 fire_credit                         east   M6       y 312.72                        north, M5, x 613.64
-AHB-Lite, hclk, hresetn             south  M5       x 12.97 to 102.64               as the base
-rst_n, scan_en, clk                 south  M5       x 131.24, 131.53, 139.50        as the base
+AHB-Lite, hclk, hresetn             south  M5       x 12.97 to 102.73               as the base
+rst_n, scan_en, clk                 south  M5       x 131.34, 131.24, 139.50        as the base
 scan_in[37:0], scan_out[37:0]       south  M5       x 12.88 to 608.03               as the base
 VDD, VSS                            top    M9       29 straps each, 1.6 um wide,    as the base
                                                     21.6 um apart, full height
@@ -219,7 +219,7 @@ Chains    Level                       Clock  scan_in and scan_out pins on the so
 ========  ==========================  =====  ======================================================
 
 The spine channel lies at x 133.5 to 145.4 um, the column channel at x 369.3 to 381.2 um and the east
-strip from x 605.1 um (Floorplan, section Top). scan_en is on the south edge at x 131.53 um.
+strip from x 605.1 um (Floorplan, section Top). scan_en is on the south edge at x 131.24 um.
 
 Power
 -----
