@@ -82,3 +82,8 @@ Records
 - ``release_1_1.rst``: release 1.1, the ``make signoff`` run from a clean checkout of e3f869f that built and
   signed off the base, the late change and the 1200 MHz grade with the DEFs recorded before, and the
   ``--release`` run of each of the grade's levels on the same layouts.
+- ``core_reset_checks.rst``: the testbench's partners count every credit and check every fire from edge 0
+  of each core reset, with pulses of two, three and four periods in traffic, and the failures on the RTL
+  that synchronized rst_n before it acted.
+- ``core_reset_repair.rst``: the core reset asserted as rst_n falls, the region that keeps its assertion
+  path short, and the repaired layouts' checks.
