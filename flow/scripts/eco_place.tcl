@@ -1,4 +1,4 @@
-# Fire port registers next to their pins
+# Fire port cells next to their pins
 
 source [file join [file dirname [file normalize [info script]]] eco_load.tcl]
 remove_fillers
@@ -90,15 +90,21 @@ foreach port [get_ports fire_*] {
   set box [$bterm getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y $top_row
-  set chain [port_chain $bterm]
+  set full_chain [port_chain $bterm]
 
-  # Let the chain's other cells into the register's region, which holds out cells outside its group
+  # Leave the register, and an output register's data cell, on the register's clock leaf where the base put it.
+  # The clock tree is frozen, and registers moved 60 um north of their leaf buffer broke the clock slew limit.
+  set chain {}
   set group NULL
-  foreach inst $chain {
+  foreach inst $full_chain {
     if { [[$inst getMaster] isSequential] } {
       set group [$inst getGroup]
+      break
     }
+    lappend chain $inst
   }
+
+  # Let the chain's other cells into the register's region, which holds out cells outside its group
   foreach inst $chain {
     if { $group ne "NULL" && [$inst getGroup] eq "NULL" } {
       $group addInst $inst
