@@ -13,19 +13,17 @@ the views of both revisions were collected from the layouts of commit a9cf530.
 Revisions
 ---------
 
-Two revisions of the block are handed off. They share the RTL frozen at commit b3f2569, the outline, the
+Two revisions of the block are handed off. They share the RTL of commit 31d05ce, the outline, the
 partitions, the clock tree and every pin but those of the fire link.
 
 =============  ==============================================================  ==============================
 Revision       What it is                                                      Views
 =============  ==============================================================  ==============================
-base           the block as built at commit a9cf530: partitions at 23:06 and   ``build/views/base/``
-               the top at 23:10 (top stamp 7a87af21)
+base           the block as ``make`` builds it from the repository             ``build/views/base/``
 late change    an ECO on the base's routed top: the fire link's pins move to   ``build/views/eco/``
-               the north edge at its east end, with their port registers and
-               the cells between pin and register, and paths are repaired
-               in place. Top built at 00:11 (stamp 6e494eeb), partitions as
-               the base
+               the north edge at its east end with the cells between each pin
+               and its register, the registers stay on their clock leaves,
+               and paths are repaired in place. The partitions are the base's
 =============  ==============================================================  ==============================
 
 The late change follows two changes outside the block. The feature engine no longer registers its
@@ -119,9 +117,8 @@ The rows of run 0100153 are from the run record "Flat timing and clock tree of t
 Project checks, section Results. The row of 483ae9a is from "Whole sign-off of every level", and the
 reference register's arrival from "Top timing models against flat timing". The rows of a9cf530 and 72d77ed are from
 ``make check-clock-tree`` on the layouts handed off and from the run record "Late change by ECO". The
-limits are 640 ps of insertion and 120 ps of skew. The late change keeps the base's clock tree, and its
-moved fire port registers keep their leaf nets, so only the top's own skew grows (from 27.9 to 41.9 ps at
-FF).
+limits are 640 ps of insertion and 120 ps of skew. The late change keeps the base's clock tree and leaves the fire port
+registers where the base placed them.
 
 The hclk tree is small: its reference register is reached 89.0 ps after the hclk pin at SS (a9cf530).
 

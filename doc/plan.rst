@@ -129,7 +129,7 @@ Every flip-flop is scanned but the four of the core reset: the synchronizer's ``
 Late change
 -----------
 
-The late change is designed in now. The event and fire port registers are top-level cells next to their pins, with no logic between a pin and its register. The fire port registers sit at the north end of the east edge, so moving the fire link to the east half of the north edge moves pins and a few registers only. That keeps the change inside its 4% of top and dispatch instances, with no clock cell touched.
+The late change is designed in now. The event and fire port registers are top-level cells next to their pins, with no logic between a pin and its register. The fire port registers sit at the north end of the east edge, so moving the fire link to the east half of the north edge moves pins and the few cells between each pin and its register only. The registers stay on their clock leaves, which keeps the frozen tree's slew, and the change stays inside its 4% of top and dispatch instances with no clock cell touched.
 
 1200 MHz grade
 --------------

@@ -93,4 +93,4 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 start = "build/trg_top_eco/start/trg_top.def"
 keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order"]
 except = ["fire_*"]
-reason = "the late change moves the fire link's pins to the north edge, with their port registers and the cells between pin and register, and repairs data paths. The project's ECO check holds the placement instead."
+reason = "the late change moves the fire link's pins to the north edge, with the cells between each pin and its register, and repairs data paths. The project's ECO check holds the placement instead."
