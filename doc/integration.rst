@@ -105,18 +105,19 @@ Figure                                           SS                  FF         
 ===============================================  ==================  ==================  =============
 latest register or SRAM, and skew                501.9 ps, 61.6 ps   327.7 ps, 50.4 ps   0100153
 the same, on the layouts of the first sign-off   487.5 ps, 53.0 ps   319.4 ps, 48.9 ps   483ae9a
-the same, on the layouts handed off (base)       493.2 ps, 75.2 ps   323.6 ps, 56.2 ps   a9cf530
+the same, on the layouts handed off (base)       479.3 ps, 69.8 ps   313.9 ps, 62.2 ps   de92a51
 the top's own 1,508 registers                    440.3 to 454.4 ps                       0100153
 clusters' registers                              454.6 to 501.9 ps                       0100153
 reference register of the port budgets, late     471.0 ps            297.9 ps            a9cf530
 and early, with the 5% derate                    and 406.2 ps        and 258.4 ps
-late change, latest register and skew            493.2 ps, 74.7 ps   323.6 ps, 56.2 ps   72d77ed
+late change, latest register and skew            479.3 ps, 69.8 ps   313.9 ps, 62.2 ps   28314e3
 ===============================================  ==================  ==================  =============
 
 The rows of run 0100153 are from the run record "Flat timing and clock tree of the routed block" and from
 Project checks, section Results. The row of 483ae9a is from "Whole sign-off of every level", and the
-reference register's arrival from "Top timing models against flat timing". The rows of a9cf530 and 72d77ed are from
-``make check-clock-tree`` on the layouts handed off and from the run record "Late change by ECO". The
+reference register's arrival from "Top timing models against flat timing". The reference register's row of a9cf530 is from ``make check-clock-tree`` on the layouts handed off before
+the core reset was repaired. The rows of de92a51 and 28314e3 are from the run record "Sign-off of the
+repaired core reset". The
 limits are 640 ps of insertion and 120 ps of skew. The late change keeps the base's clock tree and leaves the fire port
 registers where the base placed them.
 
@@ -307,11 +308,11 @@ hclk period, scan shift period         2.5 ns, 10 ns                         as 
 port budgets (section Port budgets)    in ps, as listed                      as the base
 first fire after an event              14 cycles                             14 cycles (16.8 ns at 1.2 GHz)
 event interval                         1.0 cycle                             1.0 cycle
-clock insertion, skew at SS            493.2 ps, 75.2 ps (a9cf530)           492.8 ps, 56.5 ps (f7e5ce9)
-clock insertion, skew at FF            323.6 ps, 56.2 ps (a9cf530)           322.0 ps, 36.9 ps (f7e5ce9)
-power, whole block                     525.9 mW (d445e86)                    599.1 mW (f7e5ce9)
+clock insertion, skew at SS            479.3 ps, 69.8 ps (de92a51)           492.8 ps, 56.5 ps (f7e5ce9)
+clock insertion, skew at FF            313.9 ps, 62.2 ps (de92a51)           322.0 ps, 36.9 ps (f7e5ce9)
+power, whole block                     526.0 mW (de92a51)                    599.1 mW (f7e5ce9)
 power, one cluster and the dispatch    103.3 mW and 108.7 mW                 117.7 mW and 123.9 mW (f7e5ce9)
-cells, SLVT and LVT share              247,558; 1.7% and 4.1%                252,090; 4.8% and 7.3% (f7e5ce9)
+cells, SLVT and LVT share              247,310; 1.6% and 4.1%                252,090; 4.8% and 7.3% (f7e5ce9)
 =====================================  ====================================  ====================================
 
 The grade adds no cycle of latency, since its RTL is the base's and no link gained a register stage. Its

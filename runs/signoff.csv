@@ -72,19 +72,19 @@ trg_top,timed_endpoints,9424
 trg_top,wire_length_um,236051
 trg_top_1200,bench_event_interval_cycles,1
 trg_top_1200,bench_fire_latency_cycles,14
-trg_top_1200,cell_area_um2,1588.77
+trg_top_1200,cell_area_um2,1527.07
 trg_top_1200,core_area_um2,231083
 trg_top_1200,die_area_um2,231083
-trg_top_1200,excepted_endpoints,760
+trg_top_1200,excepted_endpoints,764
 trg_top_1200,exceptions,26
-trg_top_1200,hold_slack_ns,0.01763
+trg_top_1200,hold_slack_ns,0.013599
 trg_top_1200,max_delays_ns,1.785
 trg_top_1200,period_ns,0.833
-trg_top_1200,power_mw,599.089
-trg_top_1200,setup_slack_ns,0.057083
-trg_top_1200,synth_cells,6477
-trg_top_1200,timed_endpoints,9426
-trg_top_1200,wire_length_um,288602
+trg_top_1200,power_mw,599.082
+trg_top_1200,setup_slack_ns,0.046002
+trg_top_1200,synth_cells,6203
+trg_top_1200,timed_endpoints,9424
+trg_top_1200,wire_length_um,279101
 trg_top_eco,bench_event_interval_cycles,1
 trg_top_eco,bench_fire_latency_cycles,14
 trg_top_eco,cell_area_um2,1463.98

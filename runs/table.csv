@@ -60,3 +60,12 @@ grade_1200_wire_spread,e3f869f,10,trg_top,flat func FF wires 0.81,,,0.009,,,2520
 release_1_1,e3f869f,10,trg_cluster,sign-off,0.003,,0.003,,0,56415,,grade; SIGNOFF PASS whole and at --release; runs/release_1_1.rst
 release_1_1,e3f869f,10,trg_dispatch,sign-off,0.010,,0.004,,0,14318,,grade; SIGNOFF PASS whole and at --release
 release_1_1,e3f869f,10,trg_top,sign-off,0.057,,0.018,,0,12112,,grade; SIGNOFF OPEN on the IR tool items and FAIL at --release on them; flat +17.6 ps and +10.9 ps
+core_reset_repair,83f7823,10,trg_top,check reset_assertion,,,,,,,,make check-reset-assertion; +423.2 ps with the region beside rst_n against -18.3 ps without; runs/core_reset_repair.rst
+core_reset_signoff,de92a51,10,trg_cluster,sign-off,0.049,,0.010,,0,55786,,SIGNOFF PASS; runs/core_reset_signoff.rst
+core_reset_signoff,de92a51,10,trg_dispatch,sign-off,0.031,,0.007,,0,13265,,SIGNOFF PASS
+core_reset_signoff,de92a51,10,trg_top,sign-off,0.056,,0.023,,0,10901,,SIGNOFF OPEN on the IR tool items; flat +48.5 ps and +12.0 ps
+core_reset_signoff,de92a51,10,trg_top_eco,sign-off,0.056,,0.023,,0,,,"SIGNOFF FAIL: clock slew 78.8 ps at TT at 33 moved fire port registers"
+core_reset_signoff,28314e3,10,trg_top_eco,sign-off,0.056,,0.023,,0,,,"late change made again; --only every check but drc, then drc: all passed but the IR tool items"
+core_reset_signoff,de92a51,10,trg_cluster,sign-off,0.003,,0.003,,0,56415,,grade; SIGNOFF PASS
+core_reset_signoff,de92a51,10,trg_dispatch,sign-off,0.010,,0.004,,0,14318,,grade; SIGNOFF PASS
+core_reset_signoff,de92a51,10,trg_top,sign-off,0.046,,0.014,,0,11158,,grade; SIGNOFF OPEN on the IR tool items; flat +17.6 ps and +10.9 ps
