@@ -87,3 +87,5 @@ Records
   that synchronized rst_n before it acted.
 - ``core_reset_repair.rst``: the core reset asserted as rst_n falls, the region that keeps its assertion
   path short, and the repaired layouts' checks.
+- ``core_reset_signoff.rst``: the ``make signoff`` run from a clean checkout of de92a51 on the repaired core
+  reset, the late change's clock slew failure there and its sign-off once made again at 28314e3.
