@@ -7,8 +7,9 @@ and is programmed over AHB-Lite from its south edge. Inside it are the dispatch 
 of the cluster partition, each a hardened block of its own, and the top's own logic in the channels
 between them. It runs its core at 1.05 GHz on ``clk`` and its register interface at 400 MHz on ``hclk``.
 
-Every figure below names the run that made it. A run named by a commit was built from that commit, and
-the views of both revisions were collected from the layouts of commit a9cf530.
+Every figure below names the run that made it, and a run named by a commit was built from that commit. The
+base's views come from one ``make signoff`` run in a clean checkout of de92a51, and the late change's from its
+layout made again at 28314e3 in the same build folder (run record "Sign-off of the repaired core reset").
 
 Revisions
 ---------
@@ -76,10 +77,13 @@ rst_n, hresetn                                 none   asynchronous      as the b
 
 In scan shift both clocks run at 10 ns and scan_en is held at 1. In the functional mode scan_en must be 0.
 
-Measured on the flat block with each level's extracted parasitics, the base keeps +259.9 ps of setup
-slack on ev_credit and +322.2 ps on the fire outputs at SS, and the late change +74.1 ps on the event
-inputs, +48.4 ps on fire_credit and +133.5 ps on the fire outputs against its larger budgets (run record
-"Top timing models against flat timing", layouts of a9cf530).
+Measured on the flat block with each level's extracted parasitics, the base keeps +201.7 ps of setup
+slack on ev_credit and +323.2 ps on the fire outputs at SS (``make check-timing-model`` in the run of
+de92a51). The late change's port slack was measured port by port only on the earlier layouts of a9cf530,
+where it kept +74.1 ps on the event inputs, +48.4 ps on fire_credit and +133.5 ps on the fire outputs
+against its larger budgets (run record "Top timing models against flat timing"). On its layout of 28314e3
+the flat timing check (``make check-eco-flat-timing``) met every path at SS and FF, the port paths among
+them, but gives no figure for the ports alone.
 
 Clocks
 ------
@@ -108,20 +112,22 @@ the same, on the layouts of the first sign-off   487.5 ps, 53.0 ps   319.4 ps, 4
 the same, on the layouts handed off (base)       479.3 ps, 69.8 ps   313.9 ps, 62.2 ps   de92a51
 the top's own 1,508 registers                    440.3 to 454.4 ps                       0100153
 clusters' registers                              454.6 to 501.9 ps                       0100153
-reference register of the port budgets, late     471.0 ps            297.9 ps            a9cf530
-and early, with the 5% derate                    and 406.2 ps        and 258.4 ps
+reference register of the port budgets, late     441.5 ps            275.3 ps            de92a51
+and early, with the 5% derate                    and 383.4 ps        and 240.8 ps
 late change, latest register and skew            479.3 ps, 69.8 ps   313.9 ps, 62.2 ps   28314e3
 ===============================================  ==================  ==================  =============
 
 The rows of run 0100153 are from the run record "Flat timing and clock tree of the routed block" and from
-Project checks, section Results. The row of 483ae9a is from "Whole sign-off of every level", and the
-reference register's arrival from "Top timing models against flat timing". The reference register's row of a9cf530 is from ``make check-clock-tree`` on the layouts handed off before
-the core reset was repaired. The rows of de92a51 and 28314e3 are from the run record "Sign-off of the
-repaired core reset". The
-limits are 640 ps of insertion and 120 ps of skew. The late change keeps the base's clock tree and leaves the fire port
-registers where the base placed them.
+Project checks, section Results, and the row of 483ae9a is from "Whole sign-off of every level". The
+latest register and skew of de92a51 and 28314e3 are from ``make check-clock-tree`` and ``make
+check-eco-clock-tree`` (run record "Sign-off of the repaired core reset"). The reference register's arrival
+is the difference between the flat block's and the model's input arrival at the event link, from ``make
+check-timing-model`` in the run of de92a51. The run record "Top timing models against flat timing" describes
+that comparison. The limits are 640 ps of insertion and 120 ps of skew. The late change keeps the base's clock tree
+and leaves the fire port registers where the base placed them.
 
-The hclk tree is small: its reference register is reached 89.0 ps after the hclk pin at SS (a9cf530).
+The hclk tree is small: its reference register is reached 88.1 ps after the hclk pin at SS, by the same
+comparison at the AHB-Lite inputs (de92a51).
 
 Resets
 ------
@@ -279,12 +285,14 @@ serves every timing corner.
 Note the following when you time the block by its model instead of its netlist:
 
 - Derate the model's delay arcs with the block's 5% on-chip variation (``set_timing_derate
-  -cell_delay``), and leave its setup and hold arcs alone: they already hold it. With that, the models
-  agree with flat timing within -0.7 to +4.8 ps at every port, both modes and all corners, in both
-  revisions. In sta a few AHB-Lite ports differ by up to 17.7 ps, with the model the more cautious side
-  (run record "Top timing models against flat timing").
+  -cell_delay``), and leave its setup and hold arcs alone: they already hold it. With that, the base's
+  models agree with flat timing within -4.9 to +5.3 ps over 3,132 port checks, both modes and all corners
+  (``make check-timing-model`` in the run of de92a51). The late change's models were compared only on the
+  earlier layouts of a9cf530, where they agreed within -0.7 to +4.8 ps, and there in sta a few AHB-Lite
+  ports differed by up to 17.7 ps, with the model the more cautious side (run record "Top timing models
+  against flat timing").
 - The model has no registers, so the block's own constraints count its port delays from the clock pin
-  instead of the mean register arrival, 471.0 ps earlier at SS (section Clocks). Give the port delays
+  instead of the mean register arrival, 441.5 ps earlier at SS (section Clocks). Give the port delays
   from your partner registers' clock in your own constraints.
 - The models leave out the exceptions given with ``-through`` or ``-to``, so rst_n and hresetn have no
   timing arc. Bound them to 952 ps yourself if your flow needs them timed.
@@ -308,11 +316,11 @@ hclk period, scan shift period         2.5 ns, 10 ns                         as 
 port budgets (section Port budgets)    in ps, as listed                      as the base
 first fire after an event              14 cycles                             14 cycles (16.8 ns at 1.2 GHz)
 event interval                         1.0 cycle                             1.0 cycle
-clock insertion, skew at SS            479.3 ps, 69.8 ps (de92a51)           492.8 ps, 56.5 ps (f7e5ce9)
-clock insertion, skew at FF            313.9 ps, 62.2 ps (de92a51)           322.0 ps, 36.9 ps (f7e5ce9)
-power, whole block                     526.0 mW (de92a51)                    599.1 mW (f7e5ce9)
-power, one cluster and the dispatch    103.3 mW and 108.7 mW                 117.7 mW and 123.9 mW (f7e5ce9)
-cells, SLVT and LVT share              247,310; 1.6% and 4.1%                252,090; 4.8% and 7.3% (f7e5ce9)
+clock insertion, skew at SS            479.3 ps, 69.8 ps (de92a51)           515.3 ps, 64.0 ps (de92a51)
+clock insertion, skew at FF            313.9 ps, 62.2 ps (de92a51)           337.8 ps, 51.7 ps (de92a51)
+power, whole block                     526.0 mW (de92a51)                    599.1 mW (de92a51)
+power, one cluster and the dispatch    103.3 mW and 108.7 mW (de92a51)       117.7 mW and 123.9 mW (de92a51)
+cells, SLVT and LVT share              247,310; 1.6% and 4.1% (de92a51)      251,136; 4.7% and 7.3% (de92a51)
 =====================================  ====================================  ====================================
 
 The grade adds no cycle of latency, since its RTL is the base's and no link gained a register stage. Its
