@@ -351,12 +351,14 @@ give the true edges at power-up. ev_credit and fire_valid are known from edge 2,
 register is first set and long before edge 16, and hreadyout and hresp are known exactly from the second hclk
 edge. Of the 38 scan outputs, 4 of the routed block are still unknown at the end.
 
-The short core reset and the window from the third rising edge after rst_n falls came after that run, and have
-run on the RTL only (run record Core reset checks). The RTL that synchronizes rst_n before the core reset acts
-fails them, with ev_credit and fire_valid high after the third edge of both core resets. The RTL of 31d05ce,
+The short core reset and the window from the third rising edge after rst_n falls came after that run (run
+record Core reset checks). The RTL that synchronizes rst_n before the core reset acts fails them, with ev_credit
+and fire_valid high after the third edge of both core resets. The RTL of 31d05ce,
 which asserts the core reset as rst_n falls, passes, with both outputs low from the second rising edge after
 each fall, 29 fires and 8 event credits in the 32 clk edges before each fall, and 720 fires from 204 events after
-the short reset. The netlists have not been checked with the short reset.
+the short reset. In the ``make signoff`` run of de92a51 the check passed on the RTL and on the synthesized and
+routed netlists of the layouts handed off, with the short reset, and each view counted the same 720 fires from
+204 events after it (run record Sign-off of the repaired core reset).
 
 The check leaves out:
 
