@@ -139,6 +139,8 @@ Top to a cluster              58.4 ps       43.3 ps               15.1 ps
 
 Every row keeps more than the 5 ps crosstalk allowance after its wire-spread loss, so the margin covers both effects. The partitions' internal paths keep the least beyond them, 2.4 ps in a cluster and 3.5 ps in the dispatch.
 
+The wire spread was not measured on the layouts handed off. Their flat timing at nominal wire delay, in the ``make signoff`` run of de92a51, gives a worst hold slack at FF of 12.0 ps within a cluster, 12.2 ps within the dispatch, 21.9 ps within the top, 19.8 ps from the top to the dispatch, 102.2 ps from the dispatch to a cluster and 46.6 ps from the top to a cluster.
+
 Exceptions
 ----------
 
