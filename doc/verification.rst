@@ -216,6 +216,26 @@ The top's equivalence proof takes the read of entry 7 of each merge queue's seve
 
 Sign-off's design check refuses a bench that reaches inside the design (``bind`` or ``dut.``), so the checker is not one of the bench files in ``design.json``, and sign-off's bench, coverage, mutant and gate-level runs do not compile it. The routed top is one flat module with no ``trg_merge_queue``, so a bind there finds nothing; a netlist build that keeps the module under other signal names can define ``TRG_NETLIST`` to leave the bind out. ``make bench-bound-bad-input`` runs the latency run on a copy of the RTL whose pointers wrap after slot 7 (``tests/cases/bench_bound``), and expects the checker's ``BENCH FAIL``.
 
+Core register transfer bound
+----------------------------
+
+The interface specification bounds a core register transfer in hclk cycles, and the layout can slow each of the handshake's crossings by up to one clk period, which the functional constraints allow. ``tb/trg_transfer_bound_tb.sv`` measures the bound on the RTL in the four-state simulator. It takes over the first stage of the request's synchronizer in clk and of the acknowledge's and the core reset's synchronizers in hclk with registers of its own, which sample the signal after a transport delay given as a plusarg, so that the rest of the design runs unchanged. ``make -f tb/bench.mk bench-transfer-bound`` runs 13 settings of clk period and delays, four side by side, each at 238 clock phases:
+
+===================  ================================================================================================
+Case                 What the bench does
+===================  ================================================================================================
+steady               one transfer of each kind with the instrument disabled and idle: a head, dependency, threshold or
+                     tree TABLE write, a STATUS read and a CONTROL write of 0
+edge 0               the shortest AHB-Lite reset (hresetn low at two rising edges), then the transfer at edge 0
+cut                  a transfer of any kind cut by the shortest AHB-Lite reset, 0 to 11 hclk periods after its
+                     address phase, then a transfer of any kind at edge 0
+core reset           a transfer cut by a two-period rst_n pulse 0 to 47 clk periods after its address phase
+===================  ================================================================================================
+
+Each run prints the longest transfer of each case and kind, in wait states, and ends with ``BOUND PASS`` only when every transfer ended as expected, every STATUS read returned disabled and idle, and no transfer was answered by an acknowledge of a request that the core never took. ``make bench-transfer-bound-bad-input`` runs the cut case on a copy of the RTL whose slave waits one hclk cycle after the fabric reset instead of six (``tests/cases/transfer_bound``), and expects such a stale answer and ``BOUND FAIL``. The run record "Bound of a core register transfer" has the results.
+
+The bench's delays are fixed for a run, and its phases are those of the two clocks at the rated periods. It reads the RTL, so a delay beyond one clk period, which only a layout that fails its constraints could have, is not tried.
+
 Running the bench
 -----------------
 
@@ -329,4 +349,4 @@ Not covered
 
 The 32-bit counters are not run to their wrap, a fire credit count of 255 is reached only as a total and not with fires pending, and the scan ports are held at 0. The bench does not measure the 16-period hold of the core reset directly; it sees its effect through the edges at which credits and accesses return.
 
-CI runs sign-off's checks and not ``make bench``, so it runs the partition benches and the sweep only inside the mutant check, and it does not run the merge queue bound or the bench's bad inputs. No target runs the extra benches or the merge queue checker in the four-state simulator.
+CI runs sign-off's checks and not ``make bench``, so it runs the partition benches and the sweep only inside the mutant check, and it does not run the merge queue bound, the transfer bound or the bench's bad inputs. No target runs the extra benches or the merge queue checker in the four-state simulator.
