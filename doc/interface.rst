@@ -191,7 +191,7 @@ AHB-Lite slave
 
 The slave takes a transfer when hsel, hready and ``htrans[1]`` are 1 at an edge of hclk (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Only 32-bit transfers (``hsize = 2``) at word-aligned addresses are taken. Any other size or alignment, an address outside the map, and a write to a read-only register end with ERROR and change nothing. The ERROR response takes two cycles (hresp high with hreadyout low, then hresp high with hreadyout high).
 
-Registers in the fabric domain answer with no wait state. Registers in the core domain are reached through a request and acknowledge handshake, and hreadyout stays low until the core has answered, which takes at most 17 hclk cycles at the rated clocks. Such a transfer ends with ERROR when the core is in reset, as seen from the hclk domain, at its start or at any time before it is answered. The hclk domain sees the core reset within four hclk periods (10 ns) of the fall of rst_n.
+Registers in the fabric domain answer with no wait state. Registers in the core domain are reached through a request and acknowledge handshake, and hreadyout stays low until the core has answered, which takes at most 18 hclk cycles at the rated clocks. Such a transfer ends with ERROR when the core is in reset, as seen from the hclk domain, at its start or at any time before it is answered. The hclk domain sees the core reset within four hclk periods (10 ns) of the fall of rst_n.
 
 ==============  ==========  ======  ======  ==============================================================
 Address         Name        Access  Domain  Contents
