@@ -50,10 +50,17 @@ trg_top             04:23       SIGNOFF OPEN, 28 passed, ir open (tool items)   
 trg_top_eco         05:09       SIGNOFF FAIL at de92a51: clocks failed, ir open                  +56.2 ps     +22.6 ps
 trg_top_eco         06:00       28314e3, every check but drc: 28 passed, ir open                 +56.2 ps     +22.6 ps
 trg_top_eco         07:12       28314e3, drc alone: passed                                       -            -
+trg_top_eco         10:25       28314e3, whole run: SIGNOFF OPEN, 29 passed, ir open             +56.2 ps     +22.6 ps
 trg_cluster_1200    05:53       SIGNOFF PASS, 28 passed                                          +2.9 ps      +2.8 ps
 trg_dispatch_1200   06:01       SIGNOFF PASS, 28 passed                                          +10.2 ps     +4.0 ps
 trg_top_1200        06:58       SIGNOFF OPEN, 28 passed, ir open (tool items)                    +46.0 ps     +13.6 ps
 ==================  ==========  ===============================================================  ===========  ===========
+
+The last row is a whole sign-off of the late change of 28314e3, run later the same day in the same build folder
+(``signoff run signoff/trg_top_eco.toml -j 12 --record``, from 09:35 UTC, checkout at 9b6ed67, whose design
+inputs are those of 28314e3). Every check passed but the IR items, which read the base's 4.812% and 4.3567%
+at the same nodes; its DRC took 51 minutes with other runs beside it. ``runs/signoff/`` holds the excerpts of
+every level's report, and ``runs/signoff.csv`` the late change's figures from this run.
 
 Sign-off's IR items at the top read 4.812% (VDD) and 4.3567% (VSS) at the same partition centre nodes as
 in release 1.1, and the stand-in ``make check-top-grid-drop`` reads 1.07% and 0.91% again. The rows stay
@@ -98,5 +105,5 @@ Not run
 -------
 
 - ``signoff run --release`` was run at no level.
-- The late change's whole sign-off was not repeated in one run after the fix; the two ``--only`` runs above
-  hold every check between them.
+- The project checks of the late change were not run again after its whole sign-off; they ran on the same
+  layout at 28314e3 (section Project checks).

@@ -87,16 +87,16 @@ trg_top_1200,timed_endpoints,9424
 trg_top_1200,wire_length_um,279101
 trg_top_eco,bench_event_interval_cycles,1
 trg_top_eco,bench_fire_latency_cycles,14
-trg_top_eco,cell_area_um2,1463.98
+trg_top_eco,cell_area_um2,1463.83
 trg_top_eco,core_area_um2,231083
 trg_top_eco,die_area_um2,231083
 trg_top_eco,excepted_endpoints,764
 trg_top_eco,exceptions,26
-trg_top_eco,hold_slack_ns,0.008072
+trg_top_eco,hold_slack_ns,0.022646
 trg_top_eco,max_delays_ns,0.952
 trg_top_eco,period_ns,0.952
-trg_top_eco,power_mw,526.011
+trg_top_eco,power_mw,526.003
 trg_top_eco,setup_slack_ns,0.056171
 trg_top_eco,synth_cells,6557
 trg_top_eco,timed_endpoints,9424
-trg_top_eco,wire_length_um,240598
+trg_top_eco,wire_length_um,237901
