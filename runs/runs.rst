@@ -88,4 +88,6 @@ Records
 - ``core_reset_repair.rst``: the core reset asserted as rst_n falls, the region that keeps its assertion
   path short, and the repaired layouts' checks.
 - ``core_reset_signoff.rst``: the ``make signoff`` run from a clean checkout of de92a51 on the repaired core
-  reset, the late change's clock slew failure there and its sign-off once made again at 28314e3.
+  reset, the late change's clock slew failure there and its whole sign-off once made again at 28314e3.
+- ``core_transfer_bound.rst``: the longest core register transfer, with the crossings between hclk and clk
+  delayed as far as the constraints allow, and the margin of the slave's settling count.
