@@ -232,7 +232,7 @@ cut                  a transfer of any kind cut by the shortest AHB-Lite reset, 
 core reset           a transfer cut by a two-period rst_n pulse 0 to 47 clk periods after its address phase
 ===================  ================================================================================================
 
-Each run prints the longest transfer of each case and kind, in wait states, and ends with ``BOUND PASS`` only when every transfer ended as expected, every STATUS read returned disabled and idle, and no transfer was answered by an acknowledge of a request that the core never took. ``make bench-transfer-bound-bad-input`` runs the cut case on a copy of the RTL whose slave waits one hclk cycle after the fabric reset instead of six (``tests/cases/transfer_bound``), and expects such a stale answer and ``BOUND FAIL``. The run record "Bound of a core register transfer" has the results.
+Each run prints the longest transfer of each case and kind, in wait states, and ends with ``BOUND PASS`` only when no transfer took more than the specification's 18 wait states, every transfer ended as expected, every STATUS read returned disabled and idle, and no transfer was answered by an acknowledge of a request that the core never took. ``make bench-transfer-bound-bad-input`` runs two copies of the RTL (``tests/cases/transfer_bound``) and expects ``BOUND FAIL`` from each: a slave that waits one hclk cycle after the fabric reset instead of six gives a stale answer in the cut case, and one that waits eight exceeds the bound at edge 0. The run record "Bound of a core register transfer" has the results.
 
 The bench's delays are fixed for a run, and its phases are those of the two clocks at the rated periods. It reads the RTL, so a delay beyond one clk period, which only a layout that fails its constraints could have, is not tried.
 
@@ -349,4 +349,4 @@ Not covered
 
 The 32-bit counters are not run to their wrap, a fire credit count of 255 is reached only as a total and not with fires pending, and the scan ports are held at 0. The bench does not measure the 16-period hold of the core reset directly; it sees its effect through the edges at which credits and accesses return.
 
-CI runs sign-off's checks and not ``make bench``, so it runs the partition benches and the sweep only inside the mutant check, and it does not run the merge queue bound, the transfer bound or the bench's bad inputs. No target runs the extra benches or the merge queue checker in the four-state simulator.
+CI runs sign-off's checks and not ``make bench``, so it runs the partition benches and the sweep only inside the mutant check, and it does not run the merge queue bound or the bench's bad inputs. CI runs the transfer bound at 16 clock phases instead of 238, and its bad input. No target runs the extra benches or the merge queue checker in the four-state simulator.

@@ -66,8 +66,8 @@ out the settling count so that this acknowledge is not taken as the answer to th
 copies of the RTL with a shorter count (the cut case, 24 phase steps), the first stale answers came at a count
 of 3 with one clk period on every crossing (136 stale answers) and at 2 with no delay. A count of 4 or 5 gave
 none, so the design's count of 6 holds two hclk cycles more than the smallest that these cases need.
-``make bench-transfer-bound-bad-input`` keeps the count of 1 as the bench's bad input: 29 stale answers and
-``BOUND FAIL``.
+``make bench-transfer-bound-bad-input`` keeps a count of 1 as a bad input of the bench, which gives 29 stale
+answers and ``BOUND FAIL``, and a count of 8, which takes 20 wait states at edge 0 and fails the bound.
 
 Not covered
 -----------

@@ -343,6 +343,7 @@ module trg_transfer_bound_tb;
 
   // Run the cases for every kind over a spread of clock phases
   int phases = 24;
+  int limit = 0;
   int gaps = 12;
   int serial = 0;
 
@@ -386,6 +387,7 @@ module trg_transfer_bound_tb;
     void'($value$plusargs("core_reset_delay_ns=%f", core_reset_delay_ns));
     void'($value$plusargs("phases=%d", phases));
     void'($value$plusargs("gaps=%d", gaps));
+    void'($value$plusargs("limit=%d", limit));
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "all";
     phase_count = int'(period_ns * 1000.0) / common_divisor(int'(hclk_period_ns * 1000.0), int'(period_ns * 1000.0));
     $display("transfer bound: clk %.3f ns, hclk %.3f ns, crossing delays %.3f ns (request), %.3f ns (acknowledge), %.3f ns (core reset)",
@@ -440,6 +442,7 @@ module trg_transfer_bound_tb;
       end
     end
     $display("transfer bound: worst %0d wait states, %s", longest, longest_row);
+    if (limit > 0 && longest > limit) fail($sformatf("worst %0d wait states exceeds the bound of %0d", longest, limit));
     $display("transfer bound: %0d stale answers, %0d errors", stale_answers, errors);
     if (errors == 0 && stale_answers == 0) $display("BOUND PASS");
     else $display("BOUND FAIL");
