@@ -124,22 +124,20 @@ Sign-off times hold at the fast corner with the 10 ps of hold uncertainty and an
 
 The hold slack of register-to-register paths must therefore be at least the measured wire-spread loss plus 5 ps. The repair in the flow aims at 15 ps in the partitions (``HOLD_SLACK_MARGIN`` in ``flow/common.mk``) and 25 ps at the top, which leaves room for the differences between the flow's extraction and sign-off's. A partition's input ports are timed at sign-off with a minimum input delay of 0 ps, so their worst hold paths are judged in flat timing, where the top's wiring adds to them.
 
-Flat timing of the layouts of a9cf530 (``make check-flat-timing`` and ``make report-hold-wire-spread`` on 6d65ad0) gives the following worst hold slack at FF. The rows between levels are each the worst copy.
+Flat timing of the layouts handed off gives the following worst hold slack at FF. The nominal column is from ``make check-flat-timing`` in the ``make signoff`` run of de92a51, and the other from ``make report-hold-wire-spread`` on the same layouts at e2ebb55. The rows between levels are each the worst copy.
 
 ============================  ============  ====================  ============
 Paths                         Nominal       Wires 15% faster      Loss
 ============================  ============  ====================  ============
 Within a cluster              12.0 ps       7.4 ps                4.6 ps
 Within the dispatch           12.2 ps       8.5 ps                3.7 ps
-Within the top                21.1 ps       17.7 ps               3.4 ps
-Top to the dispatch           39.5 ps       27.3 ps               12.2 ps
-Dispatch to a cluster         70.2 ps       62.0 ps               8.2 ps
-Top to a cluster              58.4 ps       43.3 ps               15.1 ps
+Within the top                21.9 ps       13.7 ps               8.2 ps
+Top to the dispatch           19.8 ps       7.7 ps                12.1 ps
+Dispatch to a cluster         102.2 ps      94.3 ps               7.9 ps
+Top to a cluster              46.6 ps       30.8 ps               15.8 ps
 ============================  ============  ====================  ============
 
-Every row keeps more than the 5 ps crosstalk allowance after its wire-spread loss, so the margin covers both effects. The partitions' internal paths keep the least beyond them, 2.4 ps in a cluster and 3.5 ps in the dispatch.
-
-The wire spread was not measured on the layouts handed off. Their flat timing at nominal wire delay, in the ``make signoff`` run of de92a51, gives a worst hold slack at FF of 12.0 ps within a cluster, 12.2 ps within the dispatch, 21.9 ps within the top, 19.8 ps from the top to the dispatch, 102.2 ps from the dispatch to a cluster and 46.6 ps from the top to a cluster.
+Every row keeps more than the 5 ps crosstalk allowance after its wire-spread loss, so the margin covers both effects. The least is kept beyond them in a cluster (2.4 ps), from the top to the dispatch (2.7 ps) and in the dispatch (3.5 ps).
 
 Exceptions
 ----------
@@ -267,4 +265,4 @@ SLVT cells go onto the failing cones, at placement and again after routing, and 
 Hold and IR drop
 ~~~~~~~~~~~~~~~~
 
-The lower-Vt cells are faster at FF as well, so the grade needs more hold repair than the base, in partitions that start at 62% utilization. The margins of section Hold margin apply unchanged. On the grade's signed-off layouts the joined levels at FF, with wires 15% faster, keep 9.1 ps within a cluster, the least of every row, so every row keeps the 5 ps crosstalk allowance (``make GRADE=1200 report-hold-wire-spread``, ``runs/grade_1200.rst``, section Hold with faster wires). A rebuilt cluster moves the timing of its scan_out and issue ports, so the top must be timed with the grade's partition views and judged again in flat timing. The static drop rises with the frequency, while the low-Vt leakage adds little at the typical corner that sign-off's power uses. The figures are in the plan, section 1200 MHz grade.
+The lower-Vt cells are faster at FF as well, so the grade needs more hold repair than the base, in partitions that start at 62% utilization. The margins of section Hold margin apply unchanged. On the grade's layouts handed off (the ``make signoff`` run of de92a51) the joined levels at FF, with wires 15% faster, keep 9.1 ps within a cluster, the least of every row, and 14.4 ps within the top, 18.8 ps from the top to the dispatch and 23.5 ps from the top to a cluster, so every row keeps the 5 ps crosstalk allowance (``make GRADE=1200 report-hold-wire-spread`` at e2ebb55). A rebuilt cluster moves the timing of its scan_out and issue ports, so the top must be timed with the grade's partition views and judged again in flat timing. The static drop rises with the frequency, while the low-Vt leakage adds little at the typical corner that sign-off's power uses. The figures are in the plan, section 1200 MHz grade.
