@@ -451,22 +451,23 @@ their pins.
 Results
 -------
 
-The checks of commit 0100153 were run on the routed levels (``CHECK_STAGE=final``), with the flow's extracted
-parasitics and propagated clocks. ``runs/flat_timing_routed.rst`` records the run.
+The checks were run on the routed levels handed off (``CHECK_STAGE=final``), with the flow's extracted
+parasitics and propagated clocks, in the ``make signoff`` run of de92a51 (run record "Sign-off of the repaired
+core reset").
 
 ====================  ========================================================================  ======
 Check                 Figure                                                                    Result
 ====================  ========================================================================  ======
-``slvt_share``        1.2% SLVT of 253,800 cells (LVT 3.6%, RVT 95.2%)                          PASS
-``cell_count``        253,800 cells, 21,200 (7.7%) below 275,000, with ``LANES`` at 10          PASS
+``slvt_share``        1.6% SLVT of 247,310 cells (LVT 4.1%, RVT 94.4%)                          PASS
+``cell_count``        247,310 cells, 27,690 (10.1%) below 275,000, with ``LANES`` at 10         PASS
 ``top_channels``      six channels, the widest 11.90 um                                         PASS
-``flat_timing``       worst setup +35.7 ps (func SS, inside the dispatch), worst hold +12.6 ps  PASS
-                      (FF, inside the clusters, into a threshold SRAM)
-``clock_tree``        whole block: 501.9 ps and 61.6 ps of skew (SS), 327.7 ps and 50.4 ps      PASS
+``flat_timing``       worst setup +48.5 ps (func SS, inside the top), worst hold +12.0 ps (FF,  PASS
+                      inside the clusters)
+``clock_tree``        whole block: 479.3 ps and 69.8 ps of skew (SS), 313.9 ps and 62.2 ps      PASS
                       (FF)
-``clock_tree``        each partition alone at SS: cluster 278.4 ps and 29.6 ps, dispatch 278.5  PASS
-                      ps and 23.6 ps (FF: 169.7 and 22.1, 182.2 and 22.7)
-``scan_shift``        38 of 38 chains, 78,773 flops, longest 2,327                              PASS
+``clock_tree``        each partition alone at SS: cluster 267.7 ps and 33.5 ps, dispatch 280.0  PASS
+                      ps and 30.4 ps (FF: 164.3 and 25.9, 187.8 and 35.0)
+``scan_shift``        38 of 38 chains, 78,769 flops, longest 2,327                              PASS
 ====================  ========================================================================  ======
 
 Flat timing of the routed levels by mode and corner:
@@ -474,10 +475,10 @@ Flat timing of the routed levels by mode and corner:
 ======  ======  ==========  =========
 Mode    Corner  Setup (ps)  Hold (ps)
 ======  ======  ==========  =========
-func    SS      +35.7       +39.8
-func    FF      +280.4      +12.6
-shift   SS      +716.5      +41.4
-shift   FF      +827.8      +12.6
+func    SS      +48.5       +28.2
+func    FF      +261.6      +12.0
+shift   SS      +686.4      +28.2
+shift   FF      +827.2      +12.2
 ======  ======  ==========  =========
 
 Clock arrival of the routed block at the slow corner, with the arrival where each partition's tree starts:
@@ -485,13 +486,16 @@ Clock arrival of the routed block at the slow corner, with the arrival where eac
 ============  ======  ==========  ========  ========
 Level         Sinks   Entry (ps)  Min (ps)  Max (ps)
 ============  ======  ==========  ========  ========
-trg_top       1,508   -           440.3     454.4
-u_dispatch    2,516   200.1       447.4     471.1
-u_cluster_0   18,629  237.0       454.6     484.2
-u_cluster_1   18,629  254.1       471.8     501.5
-u_cluster_2   18,629  238.7       456.8     486.5
-u_cluster_3   18,629  254.5       472.3     501.9
+trg_top       1,508   -           409.5     442.1
+u_dispatch    2,516   199.7       441.9     472.3
+u_cluster_0   18,629  202.1       411.7     445.3
+u_cluster_1   18,629  235.9       445.7     479.3
+u_cluster_2   18,629  202.2       411.8     445.3
+u_cluster_3   18,629  235.6       445.3     478.9
 ============  ======  ==========  ========  ========
+
+The make signoff run's log of the cell count check was not kept, and the figure is from ``make
+check-cell-count`` on the same netlists at e2ebb55.
 
 Placed levels
 ~~~~~~~~~~~~~

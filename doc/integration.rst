@@ -107,24 +107,21 @@ fast corner (FF, 0.77 V, 25 C):
 ===============================================  ==================  ==================  =============
 Figure                                           SS                  FF                  Run
 ===============================================  ==================  ==================  =============
-latest register or SRAM, and skew                501.9 ps, 61.6 ps   327.7 ps, 50.4 ps   0100153
-the same, on the layouts of the first sign-off   487.5 ps, 53.0 ps   319.4 ps, 48.9 ps   483ae9a
-the same, on the layouts handed off (base)       479.3 ps, 69.8 ps   313.9 ps, 62.2 ps   de92a51
-the top's own 1,508 registers                    440.3 to 454.4 ps                       0100153
-clusters' registers                              454.6 to 501.9 ps                       0100153
+latest register or SRAM, and skew                479.3 ps, 69.8 ps   313.9 ps, 62.2 ps   de92a51
+the top's own 1,508 registers                    409.5 to 442.1 ps   252.5 to 285.4 ps   de92a51
+the dispatch's registers and SRAMs               441.9 to 472.3 ps   278.5 to 313.5 ps   de92a51
+the clusters' registers and SRAMs                411.7 to 479.3 ps   251.6 to 313.9 ps   de92a51
 reference register of the port budgets, late     441.5 ps            275.3 ps            de92a51
 and early, with the 5% derate                    and 383.4 ps        and 240.8 ps
 late change, latest register and skew            479.3 ps, 69.8 ps   313.9 ps, 62.2 ps   28314e3
 ===============================================  ==================  ==================  =============
 
-The rows of run 0100153 are from the run record "Flat timing and clock tree of the routed block" and from
-Project checks, section Results, and the row of 483ae9a is from "Whole sign-off of every level". The
-latest register and skew of de92a51 and 28314e3 are from ``make check-clock-tree`` and ``make
-check-eco-clock-tree`` (run record "Sign-off of the repaired core reset"). The reference register's arrival
-is the difference between the flat block's and the model's input arrival at the event link, from ``make
-check-timing-model`` in the run of de92a51. The run record "Top timing models against flat timing" describes
-that comparison. The limits are 640 ps of insertion and 120 ps of skew. The late change keeps the base's clock tree
-and leaves the fire port registers where the base placed them.
+The arrivals are from ``make check-clock-tree`` in the run of de92a51 and ``make check-eco-clock-tree`` on
+the late change of 28314e3 (run record "Sign-off of the repaired core reset"). The reference register's arrival is the difference between
+the flat block's and the model's input arrival at the event link, from ``make check-timing-model`` in the
+same run. The run record "Top timing models against flat timing" describes that comparison. The limits are
+640 ps of insertion and 120 ps of skew. The late change keeps the base's clock tree and leaves the fire port
+registers where the base placed them.
 
 The hclk tree is small: its reference register is reached 88.1 ps after the hclk pin at SS, by the same
 comparison at the AHB-Lite inputs (de92a51).
@@ -206,8 +203,8 @@ slave).
 Scan
 ----
 
-The block has 38 scan chains, with 78,773 scan flops in all and 2,327 in the longest (run 0100153, project
-checks' results). Each chain has its own scan_in and scan_out bit. Chains 0 to 36 are clocked by clk and
+The block has 38 scan chains, with 78,769 scan flops in all and 2,327 in the longest (``make check-scan-shift``
+in the run of de92a51). Each chain has its own scan_in and scan_out bit. Chains 0 to 36 are clocked by clk and
 chain 37 by hclk, and scan_en selects every flop's scan input. A chip's scan controller shifts at 10 ns on
 both clocks (section Port budgets).
 
@@ -242,17 +239,18 @@ refer (its 33.7 mV is 4.81%). Each rail, VDD and VSS, carries the same current.
 ==========================  ===========  ============  ===================================================
 Part                        Power        Current       Run
 ==========================  ===========  ============  ===================================================
-the whole block             525.9 mW     751 mA        the top's whole sign-off (d445e86, layout 483ae9a)
-one cluster                 103.3 mW     148 mA        the cluster's whole sign-off (b3f2569)
-the dispatch                108.7 mW     155 mA        the dispatch's whole sign-off (b3f2569)
-the top's own logic         4.0 mW       6 mA          the block less four clusters and the dispatch
+the whole block             526.0 mW     751 mA        the top's whole sign-off (de92a51)
+one cluster                 103.4 mW     148 mA        the cluster's whole sign-off (de92a51)
+the dispatch                108.7 mW     155 mA        the dispatch's whole sign-off (de92a51)
+the top's own logic         3.8 mW       5 mA          the block less four clusters and the dispatch
 one bump, shared evenly     5.2 mA                     751 mA over 144 bumps
 ==========================  ===========  ============  ===================================================
 
-The SRAMs draw almost all of it. Static drop inside the partitions is 0.36% (cluster) and 0.52%
-(dispatch) against their 1.0% (b3f2569). In the top's grid it is 1.07% on VDD and 0.91% on VSS against its 2.0%,
-solved with each partition's current spread over its supply pins (project checks, section Top grid drop,
-483ae9a). Sign-off's own check of the top reads 4.81% and 4.35% and stays open (section Open items).
+The SRAMs draw almost all of it. Sign-off's static drop inside the partitions is 0.58% on VDD and 0.76% on
+VSS in the cluster, and 0.37% and 0.30% in the dispatch, against their 1.0% (de92a51). In the top's grid it
+is 1.07% on VDD and 0.91% on VSS against its 2.0%, solved with each partition's current spread over its
+supply pins (project checks, section Top grid drop, de92a51). Sign-off's own check of the top reads 4.81% and
+4.36% and stays open (section Open items).
 
 Views
 -----
