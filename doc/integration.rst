@@ -79,11 +79,9 @@ In scan shift both clocks run at 10 ns and scan_en is held at 1. In the function
 
 Measured on the flat block with each level's extracted parasitics, the base keeps +201.7 ps of setup
 slack on ev_credit and +323.2 ps on the fire outputs at SS (``make check-timing-model`` in the run of
-de92a51). The late change's port slack was measured port by port only on the earlier layouts of a9cf530,
-where it kept +74.1 ps on the event inputs, +48.4 ps on fire_credit and +133.5 ps on the fire outputs
-against its larger budgets (run record "Top timing models against flat timing"). On its layout of 28314e3
-the flat timing check (``make check-eco-flat-timing``) met every path at SS and FF, the port paths among
-them, but gives no figure for the ports alone.
+de92a51). The late change keeps +116.5 ps on the event inputs, +80.8 ps on
+fire_credit, +115.8 ps on the fire outputs and +201.7 ps on ev_credit against its budgets (``make
+TIMING_REVISION=eco check-timing-model`` on its layout of 28314e3, at e2ebb55).
 
 Clocks
 ------
@@ -288,10 +286,9 @@ Note the following when you time the block by its model instead of its netlist:
 - Derate the model's delay arcs with the block's 5% on-chip variation (``set_timing_derate
   -cell_delay``), and leave its setup and hold arcs alone: they already hold it. With that, the base's
   models agree with flat timing within -4.9 to +5.3 ps over 3,132 port checks, both modes and all corners
-  (``make check-timing-model`` in the run of de92a51). The late change's models were compared only on the
-  earlier layouts of a9cf530, where they agreed within -0.7 to +4.8 ps, and there in sta a few AHB-Lite
-  ports differed by up to 17.7 ps, with the model the more cautious side (run record "Top timing models
-  against flat timing").
+  (``make check-timing-model`` in the run of de92a51), and the late change's within the same -4.9 to
+  +5.3 ps (``make TIMING_REVISION=eco check-timing-model`` on its layout of 28314e3). The run record "Top
+  timing models against flat timing" describes the comparison.
 - The model has no registers, so the block's own constraints count its port delays from the clock pin
   instead of the mean register arrival, 441.5 ps earlier at SS (section Clocks). Give the port delays
   from your partner registers' clock in your own constraints.

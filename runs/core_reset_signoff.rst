@@ -60,7 +60,10 @@ The last row is a whole sign-off of the late change of 28314e3, run later the sa
 (``signoff run signoff/trg_top_eco.toml -j 12 --record``, from 09:35 UTC, checkout at 9b6ed67, whose design
 inputs are those of 28314e3). Every check passed but the IR items, which read the base's 4.812% and 4.3567%
 at the same nodes; its DRC took 51 minutes with other runs beside it. ``runs/signoff/`` holds the excerpts of
-every level's report, and ``runs/signoff.csv`` the late change's figures from this run.
+every level's report, and ``runs/signoff.csv`` the late change's figures from this run. ``make views-eco``
+then collected the late change's views again with this report, which it found run on the views' files (13
+compared), and ``make TIMING_REVISION=eco check-timing-model`` compared the late change's timing models with
+its flat timing for the first time on this layout: -4.9 to +5.3 ps over 3,132 port checks.
 
 Sign-off's IR items at the top read 4.812% (VDD) and 4.3567% (VSS) at the same partition centre nodes as
 in release 1.1, and the stand-in ``make check-top-grid-drop`` reads 1.07% and 0.91% again. The rows stay
