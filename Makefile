@@ -418,4 +418,5 @@ include checks.mk
 include flow/views.mk
 include flow/issue_paths.mk
 include tb/bench.mk
+include tb/transfer_bound.mk
 include flow/eco.mk

@@ -219,7 +219,7 @@ Sign-off's design check refuses a bench that reaches inside the design (``bind``
 Core register transfer bound
 ----------------------------
 
-The interface specification bounds a core register transfer in hclk cycles, and the layout can slow each of the handshake's crossings by up to one clk period, which the functional constraints allow. ``tb/trg_transfer_bound_tb.sv`` measures the bound on the RTL in the four-state simulator. It takes over the first stage of the request's synchronizer in clk and of the acknowledge's and the core reset's synchronizers in hclk with registers of its own, which sample the signal after a transport delay given as a plusarg, so that the rest of the design runs unchanged. ``make -f tb/bench.mk bench-transfer-bound`` runs 13 settings of clk period and delays, four side by side, each at 238 clock phases:
+The interface specification bounds a core register transfer in hclk cycles, and the layout can slow each of the handshake's crossings by up to one clk period, which the functional constraints allow. ``tb/trg_transfer_bound_tb.sv`` measures the bound on the RTL in the four-state simulator. It takes over the first stage of the request's synchronizer in clk and of the acknowledge's and the core reset's synchronizers in hclk with registers of its own, which sample the signal after a transport delay given as a plusarg, so that the rest of the design runs unchanged. ``make bench-transfer-bound`` runs 13 settings of clk period and delays, four side by side, each at 238 clock phases:
 
 ===================  ================================================================================================
 Case                 What the bench does

@@ -15,7 +15,7 @@ slave's settling count (six hclk cycles) and the last cycle of the fabric reset,
 Run
 ---
 
-``make -f tb/bench.mk bench-transfer-bound`` at e2ebb55 (the bench ``tb/trg_transfer_bound_tb.sv``, in the
+``make bench-transfer-bound`` at e2ebb55 (the bench ``tb/trg_transfer_bound_tb.sv``, in the
 four-state simulator on the RTL): 13 settings of clk period and crossing delays, each at 238 hclk edges that
 spread the clk phase evenly (every 4 ps at 0.952 ns), with every case of Verification, section Core register
 transfer bound, and the bound of 18 as a limit. Each setting ran 174,216 transfers. 23.3 minutes, four
