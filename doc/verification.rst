@@ -349,4 +349,4 @@ Not covered
 
 The 32-bit counters are not run to their wrap, a fire credit count of 255 is reached only as a total and not with fires pending, and the scan ports are held at 0. The bench does not measure the 16-period hold of the core reset directly; it sees its effect through the edges at which credits and accesses return.
 
-CI runs sign-off's checks and not ``make bench``, so it runs the partition benches and the sweep only inside the mutant check, and it does not run the merge queue bound or the bench's bad inputs. CI runs the transfer bound at 16 clock phases instead of 238, and its bad input. No target runs the extra benches or the merge queue checker in the four-state simulator.
+CI runs sign-off's bench, mutant and coverage checks, and ``make bench`` with the merge queue bound, the mutant survivors' cases and the bound's bad input. It runs the transfer bound at 16 clock phases instead of 238, with its bad inputs, and does not run ``make bench-four-state``. No target runs the extra benches or the merge queue checker in the four-state simulator.
