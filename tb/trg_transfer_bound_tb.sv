@@ -56,6 +56,21 @@ module trg_transfer_bound_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // The bench drives the bus itself for a transfer whose address phase is at the edge that ends the data phase
+  // of the one before, which the master does not issue
+  logic own_bus = 1'b0;
+  logic own_hsel = 1'b0;
+  logic [11:0] own_haddr = '0;
+  logic [1:0] own_htrans = 2'd0;
+  logic own_hwrite = 1'b0;
+  logic [31:0] own_hwdata = '0;
+  wire pin_hsel = own_bus ? own_hsel : hsel;
+  wire [11:0] pin_haddr = own_bus ? own_haddr : haddr;
+  wire [1:0] pin_htrans = own_bus ? own_htrans : htrans;
+  wire pin_hwrite = own_bus ? own_hwrite : hwrite;
+  wire [2:0] pin_hsize = own_bus ? 3'd2 : hsize;
+  wire [31:0] pin_hwdata = own_bus ? own_hwdata : hwdata;
+
   trg_top dut (
     .clk,
     .rst_n,
@@ -67,12 +82,12 @@ module trg_transfer_bound_tb;
     .fire_valid,
     .fire_data,
     .fire_credit,
-    .hsel,
-    .haddr,
-    .htrans,
-    .hwrite,
-    .hsize,
-    .hwdata,
+    .hsel(pin_hsel),
+    .haddr(pin_haddr),
+    .htrans(pin_htrans),
+    .hwrite(pin_hwrite),
+    .hsize(pin_hsize),
+    .hwdata(pin_hwdata),
     .hready(hreadyout),
     .hrdata,
     .hreadyout,
@@ -162,9 +177,12 @@ module trg_transfer_bound_tb;
   endfunction
 
   // Record one transfer, with the clk phase at the hclk edge of its address phase
-  function automatic void record(string row, int waits, int outcome, int expected, string detail);
+  // The time of the address phase is the master's unless the bench drove the bus itself
+  function automatic void record(string row, int waits, int outcome, int expected, string detail,
+                                 real address_time = -1.0);
     real phase;
-    phase = ahb.address_time - period_ns * $floor(ahb.address_time / period_ns);
+    if (address_time < 0.0) address_time = ahb.address_time;
+    phase = address_time - period_ns * $floor(address_time / period_ns);
     if (outcome != expected) begin
       fail($sformatf("%s: %s ended with outcome %0d, expected %0d", row, detail, outcome, expected));
     end
@@ -266,6 +284,65 @@ module trg_transfer_bound_tb;
     kind_transfer(kind, serial, outcome, waits, rdata);
     check_status(row, kind, outcome, rdata);
     record(row, waits, outcome, OKAY, $sformatf("case %0d", serial));
+    settle();
+  endtask
+
+  // A transfer whose address phase is at the edge that ends the data phase of a transfer of kind earlier_kind,
+  // as AHB-Lite allows, with the bus driven by the bench
+  task automatic drive_address(int kind, int serial);
+    own_hsel = 1'b1;
+    own_haddr = kind_address(kind);
+    own_htrans = NONSEQ;
+    own_hwrite = kind != 4;
+  endtask
+
+  task automatic data_phase(string row, string which, output int waits, output int outcome,
+                            output logic [31:0] rdata);
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (hreadyout === 1'b1) break;
+      if (hreadyout !== 1'b0) fail($sformatf("%s: hreadyout is unknown in the %s transfer", row, which));
+      if (hresp !== 1'b0) fail($sformatf("%s: hresp is not low in a wait state of the %s transfer", row, which));
+      waits += 1;
+      if (waits > ahb.wait_limit) begin
+        fail($sformatf("%s: the %s transfer hangs with hreadyout low", row, which));
+        break;
+      end
+    end
+    outcome = hresp === 1'b0 ? OKAY : ERROR;
+    rdata = hrdata;
+  endtask
+
+  task automatic run_after(int earlier_kind, int kind, int serial);
+    string row;
+    int outcome;
+    int waits;
+    logic [31:0] rdata;
+    real address_time;
+    row = $sformatf("after %-13s %-13s", KIND_NAME[earlier_kind], KIND_NAME[kind]);
+    @(negedge hclk);
+    own_bus = 1'b1;
+    drive_address(earlier_kind, serial);
+    @(posedge hclk);
+    if (hreadyout !== 1'b1) fail($sformatf("%s: the earlier transfer's address phase is not taken", row));
+    @(negedge hclk);
+    own_hwdata = own_hwrite ? kind_word(earlier_kind, serial) : 32'h0;
+    drive_address(kind, serial + 1);
+    data_phase(row, "earlier", waits, outcome, rdata);
+    if (outcome != OKAY) fail($sformatf("%s: case %0d, the earlier transfer ended with ERROR", row, serial));
+    check_status(row, earlier_kind, outcome, rdata);
+    address_time = $realtime;
+    @(negedge hclk);
+    own_hwdata = own_hwrite ? kind_word(kind, serial + 1) : 32'h0;
+    own_hsel = 1'b0;
+    own_htrans = 2'd0;
+    own_hwrite = 1'b0;
+    data_phase(row, "later", waits, outcome, rdata);
+    check_status(row, kind, outcome, rdata);
+    record(row, waits, outcome, OKAY, $sformatf("case %0d", serial), address_time);
+    @(negedge hclk);
+    own_bus = 1'b0;
     settle();
   endtask
 
@@ -408,6 +485,13 @@ module trg_transfer_bound_tb;
           align_phase(phase);
           run_steady(kind, serial++);
         end
+        if (scenario == "all" || scenario == "after") begin
+          for (int earlier = 0; earlier < KINDS; earlier++) begin
+            align_phase(phase);
+            run_after(earlier, kind, serial);
+            serial += 2;
+          end
+        end
         if (scenario == "all" || scenario == "edge0") begin
           align_phase(phase);
           run_edge0(kind, serial++);
@@ -431,9 +515,9 @@ module trg_transfer_bound_tb;
     end
 
     // Report the worst case of each row
-    $display("%-31s %9s %8s %13s  %s", "case", "transfers", "phases", "wait states", "worst at");
+    $display("%-33s %9s %8s %13s  %s", "case", "transfers", "phases", "wait states", "worst at");
     foreach (worst[row]) begin
-      $display("%-31s %9d %8d %13d  %s", row, transfers[row], phase_bins[row].num(), worst[row], worst_case[row]);
+      $display("%-33s %9d %8d %13d  %s", row, transfers[row], phase_bins[row].num(), worst[row], worst_case[row]);
     end
     foreach (worst[row]) begin
       if (worst[row] > longest) begin
