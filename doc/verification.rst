@@ -230,9 +230,12 @@ edge 0               the shortest AHB-Lite reset (hresetn low at two rising edge
 cut                  a transfer of any kind cut by the shortest AHB-Lite reset, 0 to 11 hclk periods after its
                      address phase, then a transfer of any kind at edge 0
 core reset           a transfer cut by a two-period rst_n pulse 0 to 47 clk periods after its address phase
+after                a transfer of each kind whose address phase is at the edge that ends the data phase of a
+                     transfer of any kind, as AHB-Lite allows; the bench drives the bus itself for this case, since
+                     the master leaves an idle edge between transfers
 ===================  ================================================================================================
 
-Each run prints the longest transfer of each case and kind, in wait states, and ends with ``BOUND PASS`` only when no transfer took more than the specification's 18 wait states, every transfer ended as expected, every STATUS read returned disabled and idle, and no transfer was answered by an acknowledge of a request that the core never took. ``make bench-transfer-bound-bad-input`` runs two copies of the RTL (``tests/cases/transfer_bound``) and expects ``BOUND FAIL`` from each: a slave that waits one hclk cycle after the fabric reset instead of six gives a stale answer in the cut case, and one that waits eight exceeds the bound at edge 0. The run record "Bound of a core register transfer" has the results.
+Each run prints the longest transfer of each case and kind, in wait states, and ends with ``BOUND PASS`` only when no transfer took more than the specification's 18 wait states, every transfer ended as expected, every STATUS read returned disabled and idle, and no transfer was answered by an acknowledge of a request that the core never took. ``make bench-transfer-bound-bad-input`` runs three copies of the RTL (``tests/cases/transfer_bound``) and expects ``BOUND FAIL`` from each: a slave that waits one hclk cycle after the fabric reset instead of six gives a stale answer in the cut case, one that waits eight exceeds the bound at edge 0, and one that starts a request without waiting for the acknowledge of the one before to drop is answered by that acknowledge in the after case. The run record "Bound of a core register transfer" has the results.
 
 The bench's delays are fixed for a run, and its phases are those of the two clocks at the rated periods. It reads the RTL, so a delay beyond one clk period, which only a layout that fails its constraints could have, is not tried.
 

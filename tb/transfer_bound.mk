@@ -42,14 +42,17 @@ bench-transfer-bound: $(TRANSFER_BOUND_SOURCES)
 	exit $$failed
 
 # Bad inputs, each a patched copy of the RTL that must end with BOUND FAIL and a given line: a slave that waits too
-# short a time after the fabric reset is answered by the acknowledge of the request that the reset cut, and one
-# that waits too long exceeds the bound
+# short a time after the fabric reset is answered by the acknowledge of the request that the reset cut, one that
+# waits too long exceeds the bound, and one that starts a request before the acknowledge of the one before has
+# dropped is answered by that acknowledge in a transfer right after another
 TRANSFER_BOUND_CASES := tests/cases/transfer_bound
-TRANSFER_BOUND_BAD := short_settle long_settle
+TRANSFER_BOUND_BAD := short_settle long_settle early_request
 TRANSFER_BOUND_ARGS_short_settle := $(call transfer_bound_args,0.952,0,0,+phases=4 +scenario=cut)
 TRANSFER_BOUND_SAYS_short_settle := ^STALE
 TRANSFER_BOUND_ARGS_long_settle := $(call transfer_bound_args,0.952,0.952,0.952,+phases=4 +scenario=edge0 +limit=$(TRANSFER_BOUND_LIMIT))
 TRANSFER_BOUND_SAYS_long_settle := exceeds the bound of $(TRANSFER_BOUND_LIMIT)
+TRANSFER_BOUND_ARGS_early_request := $(call transfer_bound_args,0.952,0,0,+phases=2 +scenario=after)
+TRANSFER_BOUND_SAYS_early_request := ^STALE
 
 bench-transfer-bound-bad-input: $(TRANSFER_BOUND_SOURCES) $(foreach case,$(TRANSFER_BOUND_BAD),$(TRANSFER_BOUND_CASES)/$(case).patch)
 	@failed=0; \
@@ -63,6 +66,7 @@ bench-transfer-bound-bad-input: $(TRANSFER_BOUND_SOURCES) $(foreach case,$(TRANS
 	  case $$case in \
 	    short_settle) args='$(TRANSFER_BOUND_ARGS_short_settle)'; says='$(TRANSFER_BOUND_SAYS_short_settle)';; \
 	    long_settle) args='$(TRANSFER_BOUND_ARGS_long_settle)'; says='$(TRANSFER_BOUND_SAYS_long_settle)';; \
+	    early_request) args='$(TRANSFER_BOUND_ARGS_early_request)'; says='$(TRANSFER_BOUND_SAYS_early_request)';; \
 	  esac; \
 	  $(call TRANSFER_BOUND_SIM,$$folder/files.f,$$folder/cache,$$args) > $$folder/$$case.log 2>&1; \
 	  if grep -q '^BOUND FAIL' $$folder/$$case.log && grep -q -E "$$says" $$folder/$$case.log; then \
