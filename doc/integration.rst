@@ -174,11 +174,13 @@ AHB-Lite
 The slave takes a transfer when hsel, hready and ``htrans[1]`` are high at an edge of hclk. It takes only
 32-bit transfers at word-aligned addresses. Any other size or alignment, an address outside the map and a
 write to a read-only register end with a two-cycle ERROR. Registers in the fabric domain answer with no
-wait state. A transfer to a register in the core domain holds hreadyout low for at most 18 hclk cycles at the
-rated clocks while the core answers, with any delay that the constraints allow on the crossings between hclk
-and clk. A TABLE write takes 8 to 11 and a core register read or a CONTROL write 5 or 6. The first core
-transfer after an AHB-Lite reset takes up to 7 more, while the slave settles, so the longest is a threshold
-TABLE write at edge 0 (run record "Bound of a core register transfer"). The block decodes a 4 KiB window (haddr[11:0]).
+wait state. A transfer to a register in the core domain holds hreadyout low for at most 18 hclk cycles while
+the core answers, at both grades, with any delay that the constraints allow on the crossings between hclk and
+clk, and also when its address phase is at the edge that ends another core transfer. The count within that
+bound depends on the transfer's kind, on the transfer or AHB-Lite reset just before it, on the phase of the
+two clocks and on the crossing delays, so design to the bound alone. The longest is a threshold TABLE
+write at edge 0 after an AHB-Lite reset (run record "Bound of a core register transfer"). The block decodes a
+4 KiB window (haddr[11:0]).
 
 ==============  ==========  ======  ======  ===========================================================
 Address         Register    Access  Domain  Contents
